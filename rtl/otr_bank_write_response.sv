@@ -1,0 +1,213 @@
+// Write response hold and in-order release per ID.
+module otr_bank_write_response (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ready,
+  input  logic        b_ret_valid,
+  input  logic [5:0]  b_ret_tag,
+  input  logic [1:0]  b_ret_resp,
+  input  logic [63:0] live,
+  input  logic [63:0] head,
+  input  logic        allocate_valid,
+  input  logic [5:0]  allocate_tag,
+  output logic        table_read_enable,
+  output logic [5:0]  table_read_tag,
+  input  logic [10:0] table_id,
+  output logic        release_valid,      // tag freed at the next edge
+  output logic [5:0]  release_tag,
+  output logic        b_rsp_valid,
+  output logic [10:0] b_rsp_id,
+  output logic [1:0]  b_rsp_resp,
+  input  logic        b_rsp_credit,
+  output logic        stray
+);
+
+  // RETURN REGISTER
+  logic       return_valid;
+  logic [5:0] return_tag;
+  logic [1:0] return_resp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= b_ret_valid & ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_ret_valid) begin
+      return_tag <= b_ret_tag;
+      return_resp <= b_ret_resp;
+    end
+  end
+
+  // RESPONSE STATE
+  logic [63:0] arrived;
+  logic [63:0] released;
+  logic [1:0]  resp [64];
+
+  // ARRIVING RESPONSE
+  logic accept;
+  logic direct_wanted;
+
+  assign accept = return_valid & live[return_tag] & !arrived[return_tag];
+  assign direct_wanted = accept & head[return_tag];
+
+  // HELD RESPONSE CANDIDATE
+  // Chosen a cycle ahead and kept until released, so the release pick only sees flops.
+  logic [63:0] held_ready;
+  logic [63:0] candidate_onehot;
+  logic [63:0] pick_request;
+  logic        pick_any;
+  logic [5:0]  pick_index;
+  logic        candidate_load;
+  logic        candidate_valid;
+  logic [5:0]  candidate_tag;
+  logic [1:0]  candidate_resp;
+  logic        grant_held;
+
+  assign held_ready = head & arrived & ~released;
+
+  always_comb begin
+    for (int t = 0; t < 64; t++) begin
+      candidate_onehot[t] = candidate_tag == 6'(t);
+    end
+  end
+
+  assign pick_request = held_ready & ~(candidate_onehot & {64{candidate_valid}});
+  assign candidate_load = !candidate_valid | grant_held;
+
+  otr_bank_round_robin u_held_pick (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (pick_request),
+    .advance     (candidate_load & pick_any),
+    .grant_valid (pick_any),
+    .grant_index (pick_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else if (candidate_load) begin
+      candidate_valid <= pick_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_load) begin
+      candidate_tag <= pick_index;
+      candidate_resp <= resp[pick_index];
+    end
+  end
+
+  // RELEASE PICK
+  logic        credit_available;
+  logic        prefer_held;
+  logic        grant_direct;
+  logic        grant;
+  logic [63:0] return_onehot;
+
+  assign grant_direct = credit_available & direct_wanted & (!candidate_valid | !prefer_held);
+  assign grant_held = credit_available & candidate_valid & !grant_direct;
+  assign grant = grant_direct | grant_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_held <= 1'b0;
+    end else if (direct_wanted && candidate_valid && credit_available) begin
+      prefer_held <= grant_direct;
+    end
+  end
+
+  otr_bank_credit u_credit (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .take      (grant),
+    .give      (b_rsp_credit),
+    .available (credit_available)
+  );
+
+  // STATE UPDATE
+  always_comb begin
+    for (int t = 0; t < 64; t++) begin
+      return_onehot[t] = return_tag == 6'(t);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 64; t++) begin
+      if (allocate_valid && allocate_tag == 6'(t)) begin
+        arrived[t] <= 1'b0;
+        released[t] <= 1'b0;
+      end else begin
+        if (accept && return_onehot[t]) begin
+          arrived[t] <= 1'b1;
+        end
+        if ((grant_direct && return_onehot[t]) || (grant_held && candidate_onehot[t])) begin
+          released[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 64; t++) begin
+      if (accept && !grant_direct && return_onehot[t]) begin
+        resp[t] <= return_resp;
+      end
+    end
+  end
+
+  assign table_read_enable = grant;
+  assign table_read_tag = grant_direct ? return_tag : candidate_tag;
+
+  // PICK REGISTER
+  logic       pick_valid;
+  logic [1:0] pick_resp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      stray <= 1'b0;
+    end else begin
+      pick_valid <= grant;
+      stray <= return_valid & !accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      pick_resp <= grant_direct ? return_resp : candidate_resp;
+      release_tag <= grant_direct ? return_tag : candidate_tag;
+    end
+  end
+
+  // Every B ends its tag.
+  assign release_valid = pick_valid;
+
+  // B OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_rsp_valid <= 1'b0;
+      b_rsp_id <= 11'd0;
+      b_rsp_resp <= 2'd0;
+    end else begin
+      b_rsp_valid <= pick_valid;
+      if (pick_valid) begin
+        b_rsp_id <= table_id;
+        b_rsp_resp <= pick_resp;
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!allocate_valid || !(accept && return_tag == allocate_tag));
+      assert (!candidate_valid || held_ready[candidate_tag]);
+    end
+  end
+
+endmodule
