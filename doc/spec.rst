@@ -1,0 +1,654 @@
+Popayan-OTR specification
+=========================
+
+Popayan-OTR is an outstanding-transaction regulator on one memory port of the
+application processor. It sits between the system interconnect (north) and the
+memory controller (south) and takes AXI4 reads and writes with 256-bit data and
+11-bit IDs. It limits how many transactions each master has open, replaces each
+ID by a tag that is unique while the transaction is open, so that the controller
+may answer in any order, and restores AXI per-ID order on the way back. The chip
+has two instances, one per pair of LPDDR5X channels. We build it in ASAP7 for
+1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
+
+The ports and registers are specified in the *Popayan-OTR interface*, and the
+neighbours' duties in the *Popayan-OTR integration notes*.
+
+Levels and the BANKS parameter
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 24 30
+
+   * - level
+     - module
+     - instances
+     - estimate
+     - cell ceiling
+   * - top
+     - ``otr_top``
+     - 1
+     - 35,000 cells, 1 macro
+     - 70,000
+   * - bank partition
+     - ``otr_bank``
+     - ``BANKS``
+     - 30,000 cells, 8 macros
+     - 60,000
+
+``BANKS`` is a parameter of ``otr_top``, 8 by default and 4 to 8 allowed. It is set
+after the first synthesis so that both levels together come nearest 275,000
+cells. Open capacity scales with it (64 reads and 64 writes per bank), and the rate
+per cycle does not. ``otr_bank`` has no parameters and does not know its own
+number. The top adds the bank number to the downstream ID. Every bank is one
+hardened partition, placed in two orientations.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - clock
+     - functional mode
+     - shift mode
+     - contents
+   * - ``clk``
+     - 909 ps, setup uncertainty 27 ps, hold 8 ps
+     - 10 ns
+     - everything except the APB side of the register handshake
+   * - ``pclk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - APB slave and its side of the handshake
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1, and in functional mode both are 0.
+Scan chains never mix clock domains. The only crossings between the clocks are
+the APB-to-core operation handshake, the ``core_ready`` status and the two reset
+synchronizers.
+
+``rst_n`` (core) and ``presetn`` (APB) are asserted asynchronously and released
+synchronously, each through its own ``otr_reset_sync``. ASAP7 scan flops have no
+asynchronous reset, so every functional register takes a synchronous reset from
+the synchronizer output, and every port ready and valid is also gated by it. The
+core reset reaches the functional registers of each region (each pair of banks
+with its taps, the north end, the south end and the response path) through one
+more register stage, so the bank's ``rst_n`` is synchronous. The two synchronizer
+flops of each reset are the only flops outside the scan chains. In ``scan_mode``
+their outputs are held inactive. What each reset does is given in section Resets.
+
+Data flow
+---------
+
+Requests enter at the north, are checked and hashed by the front end, go down the
+spine to one bank for a tag, and leave at the south as tagged requests. Read data
+and write responses enter at the south, go up the spine to their bank, and leave
+at the north through the response arbiter. Write data passes from north to south
+without visiting a bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - level
+     - job
+   * - upstream port
+     - top
+     - input registers for AW, W and AR, output registers for R and B
+   * - front end
+     - top
+     - quota headroom, ID hash, read split, tag credits, dispatch, W gate
+   * - quota
+     - top
+     - quota table, sweep, APB operations on limits and occupancy
+   * - pair taps
+     - top
+     - request tap, tag tap, return tap and response tap at each pair
+   * - merge
+     - top
+     - joins each tag with its request payload, ``m_axi`` AR, AW and W outputs
+   * - response arbiter
+     - top
+     - round robin over the four pair taps, at any beat, for R and for B
+   * - APB block
+     - top
+     - APB slave on ``pclk``, register map, four-phase handshake
+   * - CPU stages
+     - top
+     - one register per bit in the north strip and one in the south strip
+   * - tag chains
+     - bank
+     - free lists, tag allocation, linking, head tracking, release, credits
+   * - read buffer
+     - bank
+     - data macros, beat state, release pick, head-beat bypass, R output
+   * - write response
+     - bank
+     - B order through the write chain, B output
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the edge at which the handshake completes (edge 0). Each
+figure is without contention. The limit is 7 cycles on both paths, and the
+pipeline below takes 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - edge
+     - AR or AW to tagged request
+     - read beat at a chain head to release
+   * - 0
+     - upstream input register
+     - ``m_axi_r`` input register
+   * - 1
+     - front-end dispatch register
+     - return tap at the pair
+   * - 2
+     - request tap at the pair
+     - bank return register
+   * - 3
+     - bank input register, tail-table address register
+     - data macro write, release pick, bypass register, tag-table address
+   * - 4
+     - bank tag output register (link and tail written)
+     - bank R output register
+   * - 5
+     - tag tap at the pair (one-hot OR)
+     - response tap at the pair
+   * - 6
+     - merge output register, ``m_axi_arvalid`` or ``m_axi_awvalid``
+     - arbiter output register, ``s_axi_rvalid``
+
+A B takes the same path as a read beat, to ``s_axi_bvalid`` at edge 6. Every bank
+is the same depth from the front end, so at most one bank returns a tag in any
+cycle and the tag taps are ORed without arbitration, which keeps the arrival order
+at ``m_axi``. Each spine hop between registers is at most the spine's length, about
+350 um, which is about 470 ps at SS with OCV and uncertainty on M5 and M7 with
+repeaters. If the first placement shows a hop that does not fit, one stage is
+added at mid-spine for every pair, which uses the spare cycle.
+
+The sustained rate upstream is one AR, one AW, one W beat and one R beat per
+cycle, and one B per cycle. At 256 bits and 1.1 GHz a beat per cycle is about
+35 GB/s in each direction.
+
+Quota
+-----
+
+The master of a request is ID[10:5] (64 masters). Each master has a read limit
+and a write limit of 10 bits, 1 to 1023, kept in the quota table (one row per
+master). One AR and one AW from different masters can arrive in one cycle and the
+macro has one read port, so the check does not read the table. The front end keeps
+a signed headroom counter per master and direction in flops, set to the limit at
+reset.
+
+* A request is dispatched only when its master's headroom in its direction is
+  above 0, its bank has a tag credit and the merge queue has room. Otherwise the
+  channel waits.
+* The headroom is decremented when the AW, or the first piece of a read, is
+  dispatched, and incremented when the B handshake, or the handshake of the
+  upstream beat with ``s_axi_rlast``, completes at ``s_axi`` (master taken from the
+  returned ID).
+* A limit write over APB reads the old limit, adds the difference to the headroom
+  and writes the new limit. A lowered limit can drive the headroom negative, and
+  the master then waits until enough of its transactions complete.
+* An occupancy read returns limit minus headroom, the open count.
+* The reset limit is the full capacity, 64 x ``BANKS``.
+
+A limit of 0 is refused because a waiting request of a master with nothing open
+would never be accepted, and AXI's rule that a request stays valid until accepted
+would block every other master behind it. A master at a nonzero limit still holds
+its channel for one memory round trip, until one of its own transactions
+completes.
+
+ID hash and banks
+-----------------
+
+The bank of an ID is ``hash modulo BANKS`` with ``hash[2:0] = ID[2:0] ^ ID[5:3] ^
+ID[8:6]``, and its slot in the bank is ID[10:3] (256 slots). At 8 banks the map
+from ID to {bank, slot} is one to one, because the slot gives ID[8:3] and then
+``ID[2:0] = bank ^ ID[5:3] ^ ID[8:6]``. With fewer banks, IDs that share a bank and
+slot share one chain and are kept in one order, which AXI allows. The bank never
+needs the hash, since it takes the slot from the ID.
+
+Each bank has 64 read tags and 64 write tags. The front end starts with 64
+credits of each kind per bank, spends one per dispatched piece or write and gets
+one back with each tag that the bank frees. A bank is therefore never sent a
+request without a free tag.
+
+Tag allocation and linking
+--------------------------
+
+Read and write tags are handled by two copies of the same chain logic. Each tag
+holds in flops: live, the slot it belongs to, a next pointer with its valid bit,
+a head flag and its beat state. The tail table holds, per slot, the last tag
+allocated under it.
+
+* **Pre-allocation.** A register holds the next free tag, found one cycle ahead
+  from the free-list flops, so allocation adds nothing to the linking loop.
+* **Tail table by row.** The tail table is a 128x64 macro with two slots per row
+  (slot[7:1] selects the row, slot[0] the half), written with a mask over the
+  half. The row is addressed with the request's slot straight from the bank's
+  input pins, so the macro's address register is the first stage of that path,
+  and the data arrives in the next cycle, when the link and the new tail are
+  written (edge 4).
+* **Row bypass.** A request to the same row in the next cycle is captured on the
+  edge that writes the row, where the macro's read returns unknown data. It
+  takes the whole row from a bypass register, which holds the row as written:
+  the new tag in its half and the other half as last read or bypassed. The
+  bypass compares rows, not slots, so sibling slots 2\ *k* and 2\ *k* + 1 are
+  covered.
+* **Linking.** The chain of the slot is open when its tail tag is live, belongs
+  to the same slot and is not being freed in this cycle. The new tag is then
+  written as the tail's next and is not a head. Otherwise the new tag starts a
+  chain as its head. To close the loop behind the macro's clock-to-output
+  (218 ps, 240 ps with the typical-view derate), the 64-bit vector of tags that
+  are live, in the request's slot and not being freed is formed during the read,
+  and the tail tag from the macro or the bypass selects one bit of it.
+* **Same-cycle link and release.** A tail tag freed in the cycle of the link is
+  treated as closed, so the new tag becomes a head and the next pointer of a
+  freed tag is never written.
+* **Stale tail entries.** Release never writes the tail table, so an entry can
+  name a tag that is free or now belongs to another slot. The live and slot
+  checks make such an entry start a new chain, which is correct because every
+  earlier tag of the slot has been freed. The tail table's single write port
+  therefore serves allocation alone.
+
+Beat state is cleared when a tag is allocated, so a stray beat before a reset can
+never count for the tag's next owner.
+
+Release rules
+-------------
+
+* A read beat is released only when its tag is the head of its chain and the beat
+  is the next one of that tag. A beat that arrives in that state goes to the R
+  output through the bypass register. A beat that arrives earlier is written to
+  the data macros at row {tag, beat} and read out when its turn comes.
+* Heads stream. Each beat leaves as soon as it is released, so the two beats of a
+  piece may leave apart, and banks, pair taps and arbiter switch between
+  transactions at any beat.
+* When the last beat of a read tag leaves the bank, the tag is freed, a credit is
+  returned to the front end and the tag's next, if any, becomes head. The next
+  tag's beats may leave from the following cycle.
+* A B is released when its write tag is the head of its chain. The tag is then
+  freed in the same way.
+* A bank sends an R beat or a B only with a credit for the top's 4-entry response
+  buffer of that bank, and gets the credit back when the entry leaves.
+* ``s_axi_rlast`` is set on the last beat of a tag whose final-piece flag is set.
+
+Read splitting and writes
+-------------------------
+
+Writes of every legal length are forwarded unchanged under one write tag, and one
+B is returned per AW. W beats pass straight through the spine and merge to
+``m_axi_w`` in AW order, and the W gate admits beats only for accepted AWs.
+
+Reads of one or two beats are forwarded as one piece. Longer reads are split by
+the front end into pieces of at most two beats, which take their own tags in the
+same bank and link in order in the same slot chain. The piece addresses and burst
+types are given in the interface's section Reads. The quota counts upstream
+transactions, and tag credits count pieces. A read of more pieces than its bank
+has free tags forwards its later pieces as earlier ones are released, and its
+channel waits meanwhile.
+
+Exclusive accesses are not supported, because the tag replaces the ID that an
+exclusive monitor matches on. ``AxLOCK`` is cleared on forwarded requests, so an
+exclusive access gets the controller's plain response (OKAY).
+
+Error outcomes
+--------------
+
+The design makes no AXI error response of its own and passes ``RRESP`` and
+``BRESP`` through.
+
+* A returned R beat or B whose tag is not live in its bank, or whose bank does
+  not exist, is accepted, dropped and counted in ``STRAY_R`` or ``STRAY_B``. It
+  changes no chain, beat state or credit.
+* A ``LIMIT`` write with a 0 field, an unmapped address, a write to a read-only
+  register, and a core register access while the APB side sees ``core_ready`` at
+  0 are answered with PSLVERR and change nothing.
+
+Resets
+------
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset (``rst_n``) alone discards every open transaction. No response for
+them reaches ``s_axi``, every ready and valid of both AXI ports is 0 while it is
+applied, and the AXI neighbours must be reset with it (integration notes). The
+limits and headroom return to their reset values, the stray counters to 0 and
+``core_ready`` to 0. After release the front end sweeps the quota table (64 rows)
+and each bank its tables (128 rows), writing every row, so that no unknown SRAM
+value reaches control logic. ``s_axi_arready``, ``s_axi_awready`` and
+``s_axi_wready`` stay 0 until every sweep has ended, which is at most 256 ``clk``
+cycles after ``rst_n`` rises. The CPU pass-through bus has no reset and keeps
+running.
+
+An APB reset (``presetn``) alone returns the APB side of the handshake to idle.
+The core keeps running with its limits and traffic. For the first 4 ``pclk``
+cycles after ``presetn`` rises, a core register access may get PSLVERR while the
+APB side's view of ``core_ready`` refills its synchronizer.
+
+Both resets together return the whole design to its reset state. An APB access in
+the first cycle after both end reads ``core_ready`` = 0 in ``STATUS``, and a core
+register access gets PSLVERR, until the sweep has ended and the APB side has seen
+``core_ready``.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must stay asserted long enough for its clock to step the reset through
+every stage that it must clear. We count a synchronizer stage as one edge even
+though the synchronizer is set asynchronously, so that the figure does not rest on
+the cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - reset
+     - stages to clear
+     - minimum length
+   * - ``rst_n``
+     - reset synchronizer (2 ``clk`` edges), register stage per region (1),
+       synchronous reset of the registers (1). The core's request synchronizer
+       and acknowledge register reset within the same edges
+     - 8 ``clk`` cycles, 7.27 ns, 1.45 ``pclk`` cycles
+   * - ``presetn``
+     - reset synchronizer (2 ``pclk`` edges), APB side's synchronous reset, which
+       drops the request (1). The core sees the request fall through its 2-flop
+       synchronizer and drops the acknowledge one edge later, within 4 ``clk``
+       cycles (3.64 ns), before the next ``pclk`` edge
+     - 4 ``pclk`` cycles, 20 ns, 22 ``clk`` cycles
+
+The stages need 4 ``clk`` and 3 ``pclk`` edges. We require twice the ``clk``
+count and one more ``pclk`` cycle, because a reset asserted just after an edge
+loses most of its first cycle, and the margin covers a register stage added
+later. ``rst_n`` needs no ``pclk`` margin, because ``core_ready`` stays 0 for at least the
+128-cycle sweep (116 ns, 23 ``pclk`` cycles), which the APB side's 2-flop
+synchronizer always sees. After ``presetn`` is released the APB side's acknowledge
+synchronizer starts from 0 and first samples the core's acknowledge two ``pclk``
+edges later, when it is already low, so no stale acknowledge can end a new
+transfer. The bench tests each reset at these lengths, alone and together.
+
+Resets and the handshake
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An APB transfer to a core register takes one round of a four-phase handshake.
+The APB side raises a level request with the address and write data in holding
+registers, the core copies them in the first cycle it sees the request, performs
+the operation and raises a level acknowledge with the read data held, and both
+return to 0. Only the request and acknowledge registers are reset. The holding
+registers have no reset, and the APB side completes a transfer only when it sees
+both the acknowledge and ``core_ready``, so a reset on one side never hands the
+other side a cleared value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 34 34
+
+   * - phase
+     - req
+     - ack
+     - ``presetn`` alone, the core sees
+     - ``rst_n`` alone, the APB side sees
+   * - idle
+     - 0
+     - 0
+     - nothing
+     - ``core_ready`` fall. Later core accesses get PSLVERR until the sweep ends
+   * - request
+     - 1
+     - 0
+     - the request fall. The operation is performed once if the core had seen
+       the request, else not at all
+     - no acknowledge. The transfer waits, and ends as below
+   * - acknowledged
+     - 1
+     - 1
+     - the request fall, after the operation was performed. It drops the
+       acknowledge
+     - the acknowledge fall. If it had already seen the acknowledge with
+       ``core_ready``, the transfer ended with the answer of that operation.
+       Otherwise it ends as below
+   * - return
+     - 0
+     - 1
+     - the request fall as normal. It drops the acknowledge
+     - the acknowledge fall. The transfer had already ended
+
+A transfer that a core reset leaves waiting is either performed again from the
+held request once the sweep has ended, or not performed at all.
+
+* Performed again: the transfer ends with OKAY and the result after the reset. A
+  read returns the register's value after the sweep (``LIMIT`` 0x0200_0200,
+  ``OCCUPANCY``, ``STRAY_R`` and ``STRAY_B`` 0), and a write leaves the written limit.
+* Not performed: the transfer ends with PSLVERR and the register keeps its value
+  after the reset.
+
+A write that ended with OKAY before the core reset took effect is undone by the
+sweep. The bench therefore accepts, for a limit write that meets a core reset,
+either OKAY with the written or the reset limit, or PSLVERR with the reset limit,
+and no change to any other register. An APB transfer that meets an APB reset gets
+no response, since the APB master is reset too.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 14 26 24
+
+   * - instance
+     - macro
+     - per
+     - rows x bits
+     - use
+   * - data
+     - ``fakeregfile_128x64``
+     - bank, 4
+     - {tag, beat} x 64
+     - read reorder data, 256 bits across the four
+   * - read tail, write tail
+     - ``fakeregfile_128x64``
+     - bank, 2
+     - slot[7:1] x (2 x 32), masked
+     - last tag per slot
+   * - read tag, write tag
+     - ``fakeregfile_64x64``
+     - bank, 2
+     - tag x 64
+     - original ID, piece length, final-piece flag
+   * - quota
+     - ``fakeregfile_64x64``
+     - top, 1
+     - master x 64
+     - read and write limits
+
+That is 8 macros per bank and 65 in all at 8 banks. Every macro is used through a
+wrapper (``otr_sram_128x64``, ``otr_sram_64x64``) and has two ports with a
+registered read, valid in the cycle after the read enable. A read and a write of
+one row in one cycle is never relied on, and the project's model returns unknown
+data for that read. The kit's models of these macros have the wrong ports, so the
+project uses its own. The macros have a typical timing view only, taken with a 10%
+derate, so every figure that depends on them is an estimate.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank holds about 3,000 um\ :sup:`2` of cells (30,000 at about 0.1 um\ :sup:`2`)
+and 2,154 um\ :sup:`2` of macros (six 8.36 x 33.6 um and two 8.36 x 28.0 um). At
+the 62% starting utilization, counted on the core with the macros, that needs
+(3,000 + 2,154) / 0.62 = 8,310 um\ :sup:`2`, so the bank is about 90 um wide and
+92 um tall.
+
+* Every pin is on the spine edge, on M4 and M6, grouped by interface in the order
+  of the spine taps, with the clock pin at the middle. The same order serves both
+  orientations. About 630 signal pins fit in the 92 um edge at every second
+  track of M4 (0.096 um) and M6 (0.128 um), about 1,670 places.
+* The macros have every pin on one long edge on M4 and block M1 to M4. They sit
+  as four facing pairs in one row along the bank's north edge, about 83 um of
+  the width and 33.6 um tall. Each pair shares one channel of about 4 um for pin
+  escape and hold buffers, which opens south into the logic, and the escaping
+  nets continue on M5 over the macros. The data macros are the pairs nearest the
+  spine edge, the tail and tag tables the pairs beside the tag-chain logic.
+* Layers M1 to M6. Supply on M1 and M2 rails and M5 and M6 straps, with pins on
+  M6. The macros' M4 supply bars join the M5 straps.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - size
+     - from
+   * - width
+     - 90 + 80 + 90 = 260 um
+     - two bank columns and the spine
+   * - height
+     - 4 x 92 + 3 x 8 + 2 x 12 = 416 um
+     - four banks, three channels, two strips
+   * - aspect
+     - 416 / 260 = 1.6
+     -
+
+* Two bank columns of four banks, with plain channels of 8 um between banks (the
+  limit is 10 um). West banks are placed R0 and east banks MY, so every bank's
+  pin edge faces the spine. Pairs are numbered 0 to 3 from the north, and bank
+  *b* sits in pair *b*/2, on the west side for even *b*.
+* The spine holds the front end, quota table, AXI port registers and arbiter at
+  its north end, the pair taps at each pair's latitude, the APB block at its
+  centre and the merge and memory-side port registers at its south end.
+* The north and south strips, 12 um tall, run the full width and hold the CPU
+  stages over the bank columns. Their 800 scan flops per strip (0.36 um\ :sup:`2`
+  each) fill about 14% of the strip's area over the columns, which leaves room
+  for repeaters and pin wiring.
+* Pin edges: upstream AXI on the north edge and memory side on the south edge,
+  centred on the spine, on M5 at every second track (734 pins need about 71 um of
+  the 80 um). CPU pins on M7 at every second track over their column (400 pins
+  need 51 um of 90 um). APB, scan, clocks and resets on the west edge at
+  mid-height, on M4 and M6.
+* Layers: top signals M2 to M7, supply grid on M8 and M9. Banks stop at M6, so
+  the CPU bus crosses each column on M7, 400 nets in about 1,400 tracks.
+
+The spine's width is set by vertical routing. About 1,730 nets cross it between
+pairs 0 and 1: the three 271-bit response buses of pairs 1 to 3 (813), the rising
+``m_axi`` R and B (281), the falling W (291), the request payload (about 130) and
+the requests, tags, credits, B responses and the APB path to the quota table.
+Its vertical layers M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64.2 tracks per um,
+of which we take 75% as usable after supply vias and blockages. For the crossing
+nets to use at most 45% of the usable tracks, leaving the rest to the spine's own
+logic, the width must be 1,730 / (0.45 x 0.75 x 64.2) = 80 um. A 60 um spine would
+be at 60% before its own logic. If the first global route still shows spine
+congestion, the four response buses become one shared bus with a 2:1 mux at each
+pair tap, at the cost of one cycle of release latency.
+
+The west-edge nets (about 280) reach the spine through the channel between pairs
+1 and 2, on M2, M4 and M6, which give about 500 horizontal tracks at 8 um. If the
+first global route shows that channel congested, it widens to the 10 um limit.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid is on M8 and M9 and joins each bank's M6 supply pins through via
+stacks at a sparse pitch that leaves M7 tracks free for the CPU bus and the
+spine. The static IR drop limit of 3% per rail is shared between the levels,
+because their drops add: 1.0% in the bank and 2.0% in the top (6.3 mV and 12.6 mV
+at 0.63 V). The top takes the larger share because its grid carries the current of
+every bank as well as its own. The macros are taken at 1.5 mW (128x64) and 1.0 mW
+(64x64), which is 11 mW per bank and 89 mW in all at 8 banks, as estimates.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The ``clk`` root enters on the west edge at mid-height and comes through the
+central channel to the spine centre. From there a balanced trunk runs to each
+pair's latitude and to each strip. Each bank's ``clk`` pin sits at the middle of
+its pin edge, and the top's tree is balanced to the bank's own insertion delay
+from its timing view, so that the registers on both sides of a bank port see one
+clock. SRAM clock pins hang on the register tree. ``pclk`` drives only the APB
+block at the spine centre and its scan chain.
+
+Verification
+------------
+
+The bench is written from this specification and the interface by someone other
+than the RTL's author, around a SystemVerilog transaction model that predicts
+every response and a controller model that answers in random order. Each run is
+chosen by a plusarg, and every run checks per-ID order, data, IDs, ``RLAST``, the
+forwarded fields at ``m_axi`` and the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``+test=random``
+     - random reads and writes of every length and burst type over all masters
+       and banks
+   * - ``+test=ordering``
+     - back-to-back requests of one ID and of sibling slots (2\ *k*, 2\ *k* + 1)
+       in one bank, same-ID accesses to overlapping addresses, whose AW and AR
+       order per ID at ``m_axi`` is checked
+   * - ``+test=quota``
+     - limits including a limit 0 write, limits lowered below occupancy and
+       raised during traffic, occupancy reads
+   * - ``+test=apb_reset``
+     - APB accesses during the sweep and in the first cycle after it, each reset
+       asserted in each cycle of one handshake at minimum length
+   * - ``+test=core_reset``
+     - a core reset during traffic with the controller model reset too, then a
+       stray R and a stray B to free tags and the stray counters
+   * - ``+test=reset_both``
+     - both resets together at minimum length from a random state, and an access
+       in the first cycle after
+   * - ``+test=exclusive``
+     - exclusive reads and writes answered OKAY, ``AxLOCK`` 0 at ``m_axi``
+   * - ``+test=spaced``
+     - the controller spaces the beats of two-beat reads, and the R beat rate is
+       measured
+   * - ``+test=bursts``
+     - long reads of every burst type split into pieces, long writes forwarded
+       whole
+   * - ``+test=cpu_bus``
+     - the pass-through bus delays every bit by exactly two cycles
+   * - ``+test=workload``
+     - sustained single-beat reads and writes over all masters and banks with
+       every ready high. Prints ``bench_ar_per_cycle``, ``bench_aw_per_cycle``,
+       ``bench_read_beats_per_cycle`` and ``bench_write_beats_per_cycle``, and gives
+       the activity for power
+   * - ``+test=latency``
+     - uncontended requests and returns to each bank. Prints
+       ``bench_request_latency_max_cycles`` and
+       ``bench_release_latency_max_cycles``, and one line per bank
+
+The workload passes when each rate figure is at least 0.98 over its measuring
+window, and the latency run when both maxima are at most 7 cycles.
+
+The ordering protocol is model-checked in Murphi before the tag-chain RTL is
+written, at the smallest size at which requests collide (a few IDs, two of them
+in sibling slots of one bank, and a few tags). The message model covers AR, tag,
+beat and release per ID, and treats any message that a state does not expect as
+an error. The pipeline
+model steps the bank cycle by cycle with its tables, pre-allocation, the tail
+table by row with unknown data on a same-row read and write, the row bypass and
+same-cycle link and release. Both check that a tag has one owner, that each beat
+reaches its own ID, that per-ID order holds and that nothing deadlocks. Every
+counterexample becomes a bench case.
+
+Our own scripts cover what the sign-off command does not: scan shift through
+every chain, a four-state simulation in which no control output is unknown after
+reset, flat timing across both levels with extracted parasitics, and the targets
+that the command does not measure.
