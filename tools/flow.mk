@@ -1,0 +1,166 @@
+# Runs one level through synthesis (gatesyn) and OpenROAD-flow-scripts on laypnr.
+#
+#   make -f tools/flow.mk LEVEL=otr_bank synth      netlist in build/LEVEL/synth.v
+#   make -f tools/flow.mk LEVEL=otr_bank floorplan  stages 2_1 to 2_4
+#   make -f tools/flow.mk LEVEL=otr_bank place      stages 3_1 to 3_5
+#   make -f tools/flow.mk LEVEL=otr_bank placed     timing report, DEF and picture of the placed level
+#   make -f tools/flow.mk LEVEL=otr_bank abstract   LEF and per-corner Liberty in build/LEVEL/views
+#   make -f tools/flow.mk LEVEL=otr_bank early      signoff run --early on the placed DEF
+#   make -f tools/flow.mk LEVEL=otr_bank cts|grt|route|finish
+#   make -f tools/flow.mk LEVEL=otr_bank orfs-clean_place    any target of the flow's own Makefile
+#
+# Each stage keeps its database in build/LEVEL/orfs/results/asap7/LEVEL/base, so a
+# later stage starts from the last one that is up to date.
+
+LEVEL ?= otr_bank
+NUM_CORES ?= 6
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(ROOT)/build/$(LEVEL)
+DESIGN_JSON := $(ROOT)/designs/$(LEVEL).json
+LEVEL_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SYNTHESIS_EXE ?= /usr/local/bin/gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+PICTURE_EXE ?= /usr/local/bin/openroad
+SIGNOFF_EXE ?= signoff
+
+include $(LEVEL_CONFIG)
+
+# RTL
+# The design's file list, without simulation models of the macros.
+ifeq ($(RTL_FILES),)
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith(("sim/", "tb/"))))' $(DESIGN_JSON) 2>/dev/null)
+endif
+
+# LIBRARIES
+# Synthesis sees the slow corner, in the thresholds that the layout uses.
+VT_TAGS := $(patsubst %VT,%,$(ASAP7_USE_VT))
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_CELL_LIBS := $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Macros and hardened blocks, as the level's settings give them to the layout.
+# SYNTH_BLACKBOXES names the modules whose RTL stands in the file list but which
+# synthesis takes from their Liberty view.
+SYNTH_MACRO_LIBS ?= $(ADDITIONAL_LIBS)
+SYNTH_MACRO_LEFS ?= $(ADDITIONAL_LEFS)
+
+# Cells kept out of the netlist. Beside the platform's list: DFFHQx4, the only
+# flop with Q, which has no scan twin, and the scan flops, which come in by the
+# swap after the floorplan.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF* DFFHQx4*
+FLOW_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4*
+
+# SYNTHESIS
+SYNTH_NETLIST := $(BUILD)/synth.v
+SYNTH_REPORTS := $(BUILD)/synth
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SYNTH_MACRO_LIBS) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(LEVEL_CONFIG)
+	@test -n "$(RTL_FILES)" || { echo "No RTL files: $(DESIGN_JSON) is missing or has no files" >&2; exit 1; }
+	mkdir -p $(SYNTH_REPORTS)
+	cd $(ROOT) && env \
+	  SYNTH_TOP=$(DESIGN_NAME) \
+	  SYNTH_FILES="$(RTL_FILES)" \
+	  SYNTH_SDC=$(SDC_FILE) \
+	  SYNTH_SDC_HELPER=/opt/signoff/sdc.tcl \
+	  SYNTH_LIBS="$(SLOW_CELL_LIBS)" \
+	  SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
+	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	  SYNTH_LEFS="$(CELL_LEFS) $(SYNTH_MACRO_LEFS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  SYNTH_THREADS=$(NUM_CORES) \
+	  SYNTH_NETLIST=$@.tmp \
+	  SYNTH_REPORTS=$(SYNTH_REPORTS) \
+	  /usr/bin/time -f 'Elapsed time: %e s, peak memory %M KB' \
+	  $(SYNTHESIS_EXE) --run-record $(SYNTH_REPORTS)/run.json $(ROOT)/tools/synth.tcl \
+	  > $(SYNTH_REPORTS)/synth.log 2>&1 || { tail -30 $(SYNTH_REPORTS)/synth.log; exit 1; }
+	mv $@.tmp $@
+	@grep -h -E "FLOW-040|Elapsed" $(SYNTH_REPORTS)/synth.log || true
+
+# LAYOUT
+# The flow takes the netlist as it stands. 1_2_yosys.v and its SDC are copied
+# here and marked old for the flow's make, which would otherwise redo every stage.
+# Marked old, they no longer start the later stages, so a new netlist removes the
+# first database instead.
+RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN_NICKNAME)/base
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LEVEL_CONFIG) \
+  WORK_HOME=$(BUILD)/orfs \
+  FLOW_VARIANT=base \
+  OPENROAD_EXE=$(PNR_EXE) \
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SDC_FILE)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $@
+	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+
+.PHONY: floorplan place cts grt route finish
+floorplan place cts grt route finish: $(RESULTS)/1_2_yosys.v
+	$(ORFS) $@
+
+$(RESULTS)/%.odb: $(RESULTS)/1_2_yosys.v
+	$(ORFS) $@
+
+# Any other target of the flow, such as orfs-clean_place or orfs-gui_place.
+orfs-%:
+	$(ORFS) $*
+
+# PLACED LEVEL
+# laypnr writes the timing report and the DEF, which OpenROAD reads for the picture.
+PLACED_DEF := $(BUILD)/placed.def
+
+.PHONY: placed
+placed: $(PLACED_DEF) $(BUILD)/placed.png
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb $(ROOT)/flow/common/report_placed.tcl
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed \
+	  PLACED_DEF=$@ PLACED_REPORT=$(BUILD)/placed_timing.txt
+	@head -4 $(BUILD)/placed_timing.txt
+
+$(BUILD)/placed.png: $(PLACED_DEF) $(ROOT)/flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl \
+	  RUN_LOG_NAME_STEM=3_picture OPENROAD_EXE=$(PICTURE_EXE) \
+	  PICTURE_DEF=$< PICTURE_FILE=$@
+
+# ABSTRACT
+# LEF and one Liberty a corner, each corner in a session of its own, from the
+# latest stage named by VIEW_STAGE (the placed level until the later stages run).
+# The views are named by the sign-off corners: slow SS, typical TT, fast FF.
+VIEW_STAGE ?= 3_place
+VIEW_DIR := $(BUILD)/views
+VIEWS := slow:SS typical:TT fast:FF
+
+.PHONY: abstract
+abstract: $(RESULTS)/$(VIEW_STAGE).odb $(ROOT)/flow/common/write_views.tcl
+	$(foreach view,$(VIEWS),$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(word 2,$(subst :, ,$(view))) CORNERS=$(word 1,$(subst :, ,$(view))) \
+	  VIEW_NAME=$(word 2,$(subst :, ,$(view))) VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) \
+	  VIEW_LEF=$(if $(filter slow:%,$(view)),1,0) && ) true
+
+.PHONY: early
+early: $(PLACED_DEF)
+	cd $(ROOT) && $(SIGNOFF_EXE) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/orfs $(SYNTH_NETLIST) $(SYNTH_REPORTS) $(PLACED_DEF) $(BUILD)/placed.png $(VIEW_DIR)
