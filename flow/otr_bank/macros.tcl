@@ -1,0 +1,81 @@
+# Macro row along the north edge, west to east: tag tables, tail tables, then the
+# two data pairs nearest the pin edge. Each entry is master:instance pattern and
+# takes the next macro that fits, by name. In each pair the west macro is
+# mirrored, so both pin edges (west at R0) face the shared channel.
+set row_entries {
+  fakeregfile_64x64:*u_read_chain.u_tag_table.*
+  fakeregfile_64x64:*u_write_chain.u_tag_table.*
+  fakeregfile_128x64:*u_read_chain.u_tail_table.*
+  fakeregfile_128x64:*u_write_chain.u_tail_table.*
+  fakeregfile_128x64:*u_read_buffer.*u_data.*
+  fakeregfile_128x64:*u_read_buffer.*u_data.*
+  fakeregfile_128x64:*u_read_buffer.*u_data.*
+  fakeregfile_128x64:*u_read_buffer.*u_data.*
+}
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+if {[llength $macros] != [llength $row_entries]} {
+  error "macros.tcl: [llength $macros] macros for [llength $row_entries] places"
+}
+
+# PLACEMENT
+# The bottom edge goes onto the 48 nm grid of the M4 tracks, so that the pins of
+# both orientations sit on tracks.
+set x [expr {$core_left + $::env(BANK_WEST_MARGIN)}]
+set placed {}
+set slot 0
+foreach entry $row_entries {
+  lassign [split $entry :] master_name pattern
+  set chosen ""
+  foreach inst $macros {
+    if {$inst ni $placed && [[$inst getMaster] getName] eq $master_name
+        && [string match $pattern [$inst getName]]} {
+      set chosen $inst
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "macros.tcl: no macro left for $entry"
+  }
+  lappend placed $chosen
+
+  set master [$chosen getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set y [expr {floor(($core_top - $height) / 0.048) * 0.048}]
+  set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]
+  place_macro -macro_name [$chosen getName] -location [list $x $y] -orientation $orientation -exact
+  $chosen setPlacementStatus FIRM
+  puts [format "Macro %-45s %-18s %s at (%.3f, %.3f)" [$chosen getName] $master_name $orientation $x $y]
+
+  if {$slot % 2 == 0} {
+    set channel_left [expr {$x + $width}]
+    set x [expr {$x + $width + $::env(BANK_PAIR_CHANNEL)}]
+  } else {
+    # Standard cells stay out of the pin channel during global placement, but
+    # hold and repair buffers may be legalized into it.
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($channel_left * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round($x * $dbu)}] [expr {round($core_top * $dbu)}]]
+    $blockage setSoft
+    set x [expr {$x + $width + $::env(BANK_PAIR_GAP)}]
+  }
+  incr slot
+}
+
+if {$x - $::env(BANK_PAIR_GAP) > $core_right - $::env(BANK_EAST_MARGIN) + 0.001} {
+  error "macros.tcl: the macro row does not fit the core"
+}
