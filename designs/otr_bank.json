@@ -61,7 +61,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.gen_bank[0].u_bank",
+    "instance": "dut.gen_bank[0].gen_present.u_bank",
     "plusargs": [
       "+test=random +seed=1",
       "+test=ordering",
