@@ -52,11 +52,11 @@
       "rtl/otr_top.sv",
       "rtl/otr_upstream_port.sv",
       "tb/otr_tb_pkg.sv",
-      "tb/otr_apb_master.sv",
-      "tb/otr_memory_model.sv",
       "tb/otr_reference_model.sv",
-      "tb/otr_tb.sv",
-      "tb/otr_upstream_master.sv"
+      "tb/otr_upstream_master.sv",
+      "tb/otr_memory_model.sv",
+      "tb/otr_apb_master.sv",
+      "tb/otr_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -64,17 +64,17 @@
     "instance": "dut.gen_bank[0].gen_present.u_bank",
     "plusargs": [
       "+test=random +seed=1",
-      "+test=ordering",
-      "+test=quota",
-      "+test=apb_reset",
-      "+test=core_reset",
-      "+test=reset_both",
-      "+test=exclusive",
-      "+test=spaced",
-      "+test=bursts",
-      "+test=cpu_bus",
-      "+test=workload",
-      "+test=latency"
+      "+test=ordering +seed=2",
+      "+test=quota +seed=3",
+      "+test=apb_reset +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=exclusive +seed=7",
+      "+test=spaced +seed=8",
+      "+test=bursts +seed=9",
+      "+test=cpu_bus +seed=10",
+      "+test=workload +seed=11",
+      "+test=latency +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

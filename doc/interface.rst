@@ -462,8 +462,9 @@ Where requests meet
    * - limit written to 0 in either field
      - PSLVERR, neither field changes
    * - APB access during a core reset or the sweep that follows it
-     - ``STATUS`` reads with ``core_ready`` = 0, every core register access gets
-       PSLVERR and changes nothing
+     - ``STATUS`` reads with ``core_ready`` = 0 from at most three ``pclk`` cycles
+       after ``rst_n`` falls (the synchronizer's delay), every core register access
+       gets PSLVERR and changes nothing
    * - APB access to a core register in the cycles after the sweep ends
      - PSLVERR until the APB side sees ``core_ready``, then normal. An access
        that follows a ``STATUS`` read of ``core_ready`` = 1, with no core reset in

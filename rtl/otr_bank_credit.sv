@@ -24,8 +24,21 @@ module otr_bank_credit (
   assign available = count != 3'd0 || give_registered;
 
   // CHECKS
+  // Checks start after a reset of four cycles, since flops may power up at random.
+  logic [2:0] reset_cycles;
+
+  initial begin
+    reset_cycles = '0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (reset_cycles < 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else if (reset_cycles < 3'd4) begin
+      reset_cycles <= '0;
+    end else begin
       assert (count <= 3'd4);
       assert (!take || available);
     end

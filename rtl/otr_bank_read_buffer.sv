@@ -308,8 +308,21 @@ module otr_bank_read_buffer (
   end
 
   // CHECKS
+  // Checks start after a reset of four cycles, since flops may power up at random.
+  logic [2:0] reset_cycles;
+
+  initial begin
+    reset_cycles = '0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (reset_cycles < 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else if (reset_cycles < 3'd4) begin
+      reset_cycles <= '0;
+    end else begin
       assert (!(store && grant_held) || {return_tag, return_beat} != {candidate_tag, candidate_beat});
       assert (!candidate_valid || held_ready[candidate_tag]);
       assert (!allocate_valid || !(accept && return_tag == allocate_tag));

@@ -273,8 +273,21 @@ module otr_bank_tag_chain #(
   end
 
   // CHECKS
+  // Checks start after a reset of four cycles, since flops may power up at random.
+  logic [2:0] reset_cycles;
+
+  initial begin
+    reset_cycles = '0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (reset_cycles < 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else if (reset_cycles < 3'd4) begin
+      reset_cycles <= '0;
+    end else begin
       assert (!request_valid || !live[free_tag]);
       assert (!release_valid || live[release_tag]);
     end

@@ -59,7 +59,6 @@ module otr_burst_gate (
     end
   end
 
-`ifndef SYNTHESIS
   // Checks start after a reset of four cycles, since flops may power up at random.
   logic [2:0] reset_cycles;
 
@@ -78,6 +77,5 @@ module otr_burst_gate (
       assert (!(close && !allowed)) else $error("burst closed without an open burst");
     end
   end
-`endif
 
 endmodule

@@ -31,7 +31,6 @@ module otr_credit_counter #(
     end
   end
 
-`ifndef SYNTHESIS
   // Checks start after a reset of four cycles, since flops may power up at random.
   logic [2:0] reset_cycles;
 
@@ -51,6 +50,5 @@ module otr_credit_counter #(
       assert (!(give && !take && count == WIDTH'(INITIAL))) else $error("credit returned beyond its initial count");
     end
   end
-`endif
 
 endmodule

@@ -76,7 +76,6 @@ module otr_data_fifo #(
     out_data <= entry[read_pointer[POINTER-1:0]];
   end
 
-`ifndef SYNTHESIS
   // Checks start after a reset of four cycles, since flops may power up at random.
   logic [2:0] reset_cycles;
 
@@ -95,6 +94,5 @@ module otr_data_fifo #(
       assert (!(in_valid && (write_pointer - read_pointer) == (POINTER+1)'(DEPTH))) else $error("data FIFO overflow");
     end
   end
-`endif
 
 endmodule

@@ -322,7 +322,6 @@ module otr_front_end #(
     end
   end
 
-`ifndef SYNTHESIS
   // Checks start after a reset of four cycles, since flops may power up at random.
   logic [2:0] reset_cycles;
 
@@ -342,7 +341,6 @@ module otr_front_end #(
       assert (!(change_read_phase && query_master != change_master)) else $error("limit change read another master");
     end
   end
-`endif
 
   // DISPATCH DECISION
   assign change_block = adjust_valid || change_hold;

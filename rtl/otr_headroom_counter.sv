@@ -72,7 +72,6 @@ module otr_headroom_counter #(
     end
   end
 
-`ifndef SYNTHESIS
   // Checks start after a reset of four cycles, since flops may power up at random.
   logic [2:0] reset_cycles;
 
@@ -91,6 +90,5 @@ module otr_headroom_counter #(
       assert (!((hold || load) && take_q)) else $error("headroom change met a pending take");
     end
   end
-`endif
 
 endmodule

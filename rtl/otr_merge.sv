@@ -172,6 +172,10 @@ module otr_merge #(
     .pop       (w_pop)
   );
 
-  assign {m_axi_wdata, m_axi_wstrb, m_axi_wlast} = w_out;
+  logic w_out_last;
+
+  // Last is qualified by valid, since the queue's data registers have no reset.
+  assign {m_axi_wdata, m_axi_wstrb, w_out_last} = w_out;
+  assign m_axi_wlast = w_out_last && m_axi_wvalid;
 
 endmodule

@@ -94,7 +94,6 @@ module otr_merge_queue #(
     out_tag <= head_tagged ? entry_tag[read_pointer[POINTER-1:0]] : tag;
   end
 
-`ifndef SYNTHESIS
   // Checks start after a reset of four cycles, since flops may power up at random.
   logic [2:0] reset_cycles;
 
@@ -114,6 +113,5 @@ module otr_merge_queue #(
       assert (!(tag_valid && tag_pointer == write_pointer)) else $error("tag without a waiting request");
     end
   end
-`endif
 
 endmodule

@@ -71,9 +71,13 @@ module otr_response_arbiter #(
     .out_data  (r_data)
   );
 
+  logic r_last;
+
   // Valid is masked so that nothing is offered from the first cycle of reset.
   assign s_axi_rvalid = r_valid && rst_n;
-  assign {s_axi_rid, s_axi_rresp, s_axi_rlast, s_axi_rdata} = r_data;
+  // Last is qualified by valid, since the merge's data registers have no reset.
+  assign {s_axi_rid, s_axi_rresp, r_last, s_axi_rdata} = r_data;
+  assign s_axi_rlast = r_last && s_axi_rvalid;
   assign r_handshake = s_axi_rvalid && s_axi_rready;
 
   // WRITE CHANNEL

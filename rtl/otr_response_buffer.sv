@@ -73,13 +73,24 @@ module otr_response_buffer #(
   assign head_data = entry[read_pointer];
 
   // CHECKS
-`ifndef SYNTHESIS
+  // Checks start after a reset of four cycles, since flops may power up at random.
+  logic [2:0] reset_cycles;
+
+  initial begin
+    reset_cycles = '0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (reset_cycles < 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else if (reset_cycles < 3'd4) begin
+      reset_cycles <= '0;
+    end else begin
       assert (!(push && !pop && count == (POINTER+1)'(DEPTH))) else $error("response buffer overflow");
       assert (!(pop && empty)) else $error("response buffer underflow");
     end
   end
-`endif
 
 endmodule

@@ -52,7 +52,6 @@ module otr_tag_tap (
     end
   end
 
-`ifndef SYNTHESIS
   // Checks start after a reset of four cycles, since flops may power up at random.
   logic [2:0] reset_cycles;
 
@@ -72,6 +71,5 @@ module otr_tag_tap (
       assert (!(&bank_aw_tag_valid)) else $error("two write tags from one pair in a cycle");
     end
   end
-`endif
 
 endmodule

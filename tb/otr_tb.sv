@@ -1,0 +1,1311 @@
+`timescale 1ns / 1ps
+
+module otr_tb;
+  import otr_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  period_ns;
+  real  pclk_period_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    pclk_period_ns = 5.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts off phase so that its edges drift against clk
+  initial begin
+    pclk = 1'b0;
+    #1.37;
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  // DUT SIGNALS
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [10:0]  s_axi_awid;
+  logic [39:0]  s_axi_awaddr;
+  logic [7:0]   s_axi_awlen;
+  logic [2:0]   s_axi_awsize;
+  logic [1:0]   s_axi_awburst;
+  logic         s_axi_awlock;
+  logic [3:0]   s_axi_awcache;
+  logic [2:0]   s_axi_awprot;
+  logic [3:0]   s_axi_awqos;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [255:0] s_axi_wdata;
+  logic [31:0]  s_axi_wstrb;
+  logic         s_axi_wlast;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [10:0]  s_axi_bid;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [10:0]  s_axi_arid;
+  logic [39:0]  s_axi_araddr;
+  logic [7:0]   s_axi_arlen;
+  logic [2:0]   s_axi_arsize;
+  logic [1:0]   s_axi_arburst;
+  logic         s_axi_arlock;
+  logic [3:0]   s_axi_arcache;
+  logic [2:0]   s_axi_arprot;
+  logic [3:0]   s_axi_arqos;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [10:0]  s_axi_rid;
+  logic [255:0] s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rlast;
+
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [8:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awlock;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic [3:0]   m_axi_awqos;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [8:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [8:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arlock;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic [3:0]   m_axi_arqos;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [8:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+
+  logic [399:0] cpu_sb_in;
+  logic [399:0] cpu_sb_out;
+  logic [399:0] cpu_nb_in;
+  logic [399:0] cpu_nb_out;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic [95:0]  scan_out;
+
+  // DESIGN UNDER TEST
+  otr_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awid    (s_axi_awid),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awlen   (s_axi_awlen),
+    .s_axi_awsize  (s_axi_awsize),
+    .s_axi_awburst (s_axi_awburst),
+    .s_axi_awlock  (s_axi_awlock),
+    .s_axi_awcache (s_axi_awcache),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_awqos   (s_axi_awqos),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wlast   (s_axi_wlast),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bid     (s_axi_bid),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_arid    (s_axi_arid),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arlen   (s_axi_arlen),
+    .s_axi_arsize  (s_axi_arsize),
+    .s_axi_arburst (s_axi_arburst),
+    .s_axi_arlock  (s_axi_arlock),
+    .s_axi_arcache (s_axi_arcache),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_arqos   (s_axi_arqos),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rid     (s_axi_rid),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rlast   (s_axi_rlast),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awsize  (m_axi_awsize),
+    .m_axi_awburst (m_axi_awburst),
+    .m_axi_awlock  (m_axi_awlock),
+    .m_axi_awcache (m_axi_awcache),
+    .m_axi_awprot  (m_axi_awprot),
+    .m_axi_awqos   (m_axi_awqos),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arlock  (m_axi_arlock),
+    .m_axi_arcache (m_axi_arcache),
+    .m_axi_arprot  (m_axi_arprot),
+    .m_axi_arqos   (m_axi_arqos),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .cpu_sb_in     (cpu_sb_in),
+    .cpu_sb_out    (cpu_sb_out),
+    .cpu_nb_in     (cpu_nb_in),
+    .cpu_nb_out    (cpu_nb_out),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (96'd0),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH COMPONENTS
+  otr_upstream_master u_upstream (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awid    (s_axi_awid),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awlen   (s_axi_awlen),
+    .s_axi_awsize  (s_axi_awsize),
+    .s_axi_awburst (s_axi_awburst),
+    .s_axi_awlock  (s_axi_awlock),
+    .s_axi_awcache (s_axi_awcache),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_awqos   (s_axi_awqos),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wlast   (s_axi_wlast),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_arid    (s_axi_arid),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arlen   (s_axi_arlen),
+    .s_axi_arsize  (s_axi_arsize),
+    .s_axi_arburst (s_axi_arburst),
+    .s_axi_arlock  (s_axi_arlock),
+    .s_axi_arcache (s_axi_arcache),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_arqos   (s_axi_arqos),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  otr_memory_model u_memory (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awlock  (m_axi_awlock),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arlock  (m_axi_arlock),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast)
+  );
+
+  otr_apb_master u_apb (
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  otr_reference_model u_model (.*);
+
+  // CPU PASS-THROUGH BUS
+  logic [399:0] sb_sampled_1;
+  logic [399:0] sb_sampled_2;
+  logic [399:0] nb_sampled_1;
+  logic [399:0] nb_sampled_2;
+  int           cpu_edges;
+
+  function automatic logic [399:0] random_bus();
+    logic [399:0] value;
+    for (int i = 0; i < 13; i++)
+      value[32 * i +: 32] = random32();
+    return value;
+  endfunction
+
+  initial begin
+    cpu_sb_in = '0;
+    cpu_nb_in = '0;
+    cpu_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (cpu_edges >= 3) begin
+      if (cpu_sb_out !== sb_sampled_2)
+        fail($sformatf("cpu_sb_out is not cpu_sb_in of two cycles before (bits %h)", cpu_sb_out ^ sb_sampled_2));
+      if (cpu_nb_out !== nb_sampled_2)
+        fail($sformatf("cpu_nb_out is not cpu_nb_in of two cycles before (bits %h)", cpu_nb_out ^ nb_sampled_2));
+    end
+    sb_sampled_2 = sb_sampled_1;
+    sb_sampled_1 = cpu_sb_in;
+    nb_sampled_2 = nb_sampled_1;
+    nb_sampled_1 = cpu_nb_in;
+    cpu_edges++;
+    cpu_sb_in <= random_bus();
+    cpu_nb_in <= random_bus();
+  end
+
+  // WATCHDOGS
+  longint watchdog_cycles;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      $finish;
+    end
+    if (rst_n && (open_reads + open_writes > 0) && !mem_hold_reads && !mem_hold_writes
+        && cycle - last_activity > 3000) begin
+      fail($sformatf("no handshake for 3000 cycles with %0d reads and %0d writes open", open_reads, open_writes));
+      $finish;
+    end
+  end
+
+  // RESETS
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
+
+  // Edge times, to keep reset edges clear of both clocks
+  realtime last_clk_rise;
+  realtime last_pclk_rise;
+
+  always @(posedge clk)
+    last_clk_rise = $realtime;
+
+  always @(posedge pclk)
+    last_pclk_rise = $realtime;
+
+  function automatic bit clear_of_edges();
+    real since_clk;
+    real since_pclk;
+    since_clk = $realtime - last_clk_rise;
+    since_pclk = $realtime - last_pclk_rise;
+    return since_clk > 0.1 && period_ns - since_clk > 0.1 && since_pclk > 0.1 && pclk_period_ns - since_pclk > 0.1;
+  endfunction
+
+  // A reset edge on a clock edge would be a race in the simulator, so it is moved off both.
+  task automatic mid_cycle_delay();
+    @(posedge clk);
+    #(period_ns * (0.2 + 0.006 * random_below(100)));
+    while (!clear_of_edges())
+      #(period_ns * 0.15);
+  endtask
+
+  task automatic core_reset_pulse();
+    mid_cycle_delay();
+    rst_n = 1'b0;
+    #(period_ns * (core_reset_cycles + 0.1));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse();
+    #(pclk_period_ns * (0.2 + 0.006 * random_below(100)));
+    while (!clear_of_edges())
+      #(period_ns * 0.15);
+    presetn = 1'b0;
+    #(pclk_period_ns * (apb_reset_cycles + 0.1));
+    presetn = 1'b1;
+  endtask
+
+  // Both resets fall together and each is held for its own minimum.
+  task automatic both_reset_pulse();
+    mid_cycle_delay();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        #(period_ns * (core_reset_cycles + 0.1));
+        rst_n = 1'b1;
+      end
+      begin
+        #(pclk_period_ns * (apb_reset_cycles + 0.1));
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  // APB HELPERS
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    bit completed;
+    u_apb.access(1'b0, address, 32'd0, data, error, completed);
+    if (!completed)
+      fail($sformatf("APB read of %h cut short", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    bit completed;
+    u_apb.access(1'b1, address, data, unused, error, completed);
+    if (!completed)
+      fail($sformatf("APB write of %h cut short", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input bit expected_error);
+    logic [31:0] data;
+    bit error;
+    apb_read(address, data, error);
+    if (error !== expected_error)
+      fail($sformatf("APB read of %h: PSLVERR %b, expected %b", address, error, expected_error));
+    else if (!error && data !== expected)
+      fail($sformatf("APB read of %h: %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input bit expected_error);
+    bit error;
+    apb_write(address, data, error);
+    if (error !== expected_error)
+      fail($sformatf("APB write of %h to %h: PSLVERR %b, expected %b", data, address, error, expected_error));
+  endtask
+
+  // A STATUS read just after a core reset falls can still show the old core_ready.
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    bit error;
+    while (pclk_cycle <= core_reset_fall_pclk + 5)
+      @(posedge pclk);
+    for (int i = 0; i < 200; i++) begin
+      apb_read(ADDR_STATUS, data, error);
+      if (data[0] === 1'b1)
+        return;
+    end
+    fail("STATUS never showed core_ready");
+  endtask
+
+  function automatic logic [31:0] occupancy_word(int master);
+    return {5'd0, 11'(write_seen[master] - write_done[master]), 5'd0, 11'(read_seen[master] - read_done[master])};
+  endfunction
+
+  task automatic expect_occupancy(int master);
+    expect_read(ADDR_OCCUPANCY + 12'(4 * master), occupancy_word(master), 1'b0);
+  endtask
+
+  task automatic set_limit(int master, int read_limit, int write_limit);
+    expect_write(ADDR_LIMIT + 12'(4 * master), limit_word(read_limit, write_limit), 1'b0);
+  endtask
+
+  // Register map outside the limits
+  task automatic check_register_map();
+    expect_read(ADDR_CONFIG, 32'(BANKS), 1'b0);
+    expect_read(ADDR_STATUS, 32'd1, 1'b0);
+    expect_read(12'h010, 32'd0, 1'b1);
+    expect_read(12'h0fc, 32'd0, 1'b1);
+    expect_read(12'h102, 32'd0, 1'b1);
+    expect_read(12'h300, 32'd0, 1'b1);
+    expect_read(12'hffc, 32'd0, 1'b1);
+    expect_write(ADDR_STATUS, 32'd0, 1'b1);
+    expect_write(ADDR_CONFIG, 32'd4, 1'b1);
+    expect_write(ADDR_STRAY_R, 32'd0, 1'b1);
+    expect_write(ADDR_STRAY_B, 32'd0, 1'b1);
+    expect_write(ADDR_OCCUPANCY + 12'h010, 32'd0, 1'b1);
+    expect_write(12'h104 + 12'h002, 32'h0001_0001, 1'b1);
+    expect_write(12'h400, 32'h0001_0001, 1'b1);
+    expect_read(ADDR_CONFIG, 32'(BANKS), 1'b0);
+  endtask
+
+  // TRAFFIC
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit drained();
+    return upstream_ar_queue.size() == 0 && upstream_aw_queue.size() == 0 && upstream_w_queue.size() == 0
+           && !s_axi_arvalid && !s_axi_awvalid && !s_axi_wvalid && open_reads == 0 && open_writes == 0
+           && mem_open_reads == 0 && mem_open_writes == 0;
+  endfunction
+
+  task automatic wait_drain(int limit);
+    longint start;
+    start = cycle;
+    while (!drained() && cycle - start < limit)
+      @(posedge clk);
+    if (!drained())
+      fail($sformatf("traffic not drained after %0d cycles: %0d reads and %0d writes open, %0d and %0d at the controller",
+                     limit, open_reads, open_writes, mem_open_reads, mem_open_writes));
+    wait_cycles(4);
+  endtask
+
+  function automatic logic [10:0] random_id();
+    return 11'(random32());
+  endfunction
+
+  task automatic queue_random_traffic(int reads, int writes, int long_percent, logic [10:0] ids[$]);
+    int total;
+    total = reads + writes;
+    for (int i = 0; i < total; i++) begin
+      logic [10:0] id;
+      id = (ids.size() > 0) ? ids[random_below(ids.size())] : random_id();
+      if (i < reads)
+        push_read(random_request(id, long_percent));
+      if (i < writes)
+        push_write(random_request(11'(id ^ 11'h400), long_percent));
+    end
+  endtask
+
+  task automatic random_stalls(int percent);
+    ar_valid_percent = percent;
+    aw_valid_percent = percent;
+    w_valid_percent = percent;
+    r_ready_percent = percent;
+    b_ready_percent = percent;
+    mem_ar_ready_percent = percent;
+    mem_aw_ready_percent = percent;
+    mem_w_ready_percent = percent;
+  endtask
+
+  // Power-on reset: both resets together at their minimum length, then the sweep
+  task automatic power_on();
+    wait_cycles(1);
+    both_reset_pulse();
+    wait_core_ready();
+  endtask
+
+  task automatic end_checks();
+    expect_read(ADDR_STRAY_R, 32'(stray_r_sent), 1'b0);
+    expect_read(ADDR_STRAY_B, 32'(stray_b_sent), 1'b0);
+    for (int i = 0; i < 6; i++)
+      expect_occupancy(random_below(MASTERS));
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    logic [10:0] pool[$];
+    logic [31:0] data;
+    bit          error;
+    int          bank;
+    power_on();
+    random_stalls(70);
+    mem_delay_min = 1;
+    mem_delay_max = 40;
+    mem_error_percent = 10;
+    for (int i = 0; i < 40; i++)
+      pool.push_back(random_id());
+    queue_random_traffic(120, 120, 10, pool);
+    pool.delete();
+    queue_random_traffic(80, 80, 10, pool);
+    wait_cycles(300);
+    for (int i = 0; i < 4; i++)
+      apb_read(ADDR_OCCUPANCY + 12'(4 * random_below(MASTERS)), data, error);
+    wait_drain(8000);
+
+    // Slow upstream ready fills the response buffers
+    r_ready_percent = 15;
+    b_ready_percent = 15;
+    mem_delay_max = 10;
+    queue_random_traffic(60, 60, 10, pool);
+    wait_drain(8000);
+
+    // One bank with a slow controller runs out of tags
+    random_stalls(90);
+    mem_delay_min = 100;
+    mem_delay_max = 160;
+    bank = random_below(BANKS);
+    for (int i = 0; i < 24; i++)
+      pool.push_back(id_for(random_below(MASTERS), bank, random_below(4)));
+    queue_random_traffic(110, 110, 0, pool);
+    wait_drain(8000);
+    $display("otr_tb: at most %0d read and %0d write tags open in one bank", max_read_tags_open,
+             max_write_tags_open);
+    if (max_read_tags_open < TAGS || max_write_tags_open < TAGS)
+      fail("bench: the tag-exhaustion phase never filled a bank");
+
+    // W offered long before its AW
+    random_stalls(90);
+    aw_valid_percent = 15;
+    mem_delay_min = 1;
+    mem_delay_max = 20;
+    queue_random_traffic(0, 60, 10, pool);
+    wait_drain(8000);
+
+    // Slow controller ready fills the merge queues
+    pool.delete();
+    random_stalls(85);
+    mem_ar_ready_percent = 20;
+    mem_aw_ready_percent = 20;
+    mem_w_ready_percent = 30;
+    mem_delay_min = 1;
+    mem_delay_max = 20;
+    queue_random_traffic(60, 60, 10, pool);
+    wait_drain(8000);
+    check_register_map();
+    end_checks();
+  endtask
+
+  // ORDERING
+  // Sibling slots 2k and 2k+1 differ in ID[3]; flipping ID[0] as well keeps the bank.
+  task automatic test_ordering();
+    logic [10:0] id;
+    logic [10:0] sibling;
+    request_t    request;
+    power_on();
+    random_stalls(100);
+    mem_delay_min = 1;
+    mem_delay_max = 60;
+
+    // Back-to-back requests of one ID, reads and writes to one address
+    id = random_id();
+    request = make_request(id, 8'd0, 3'd5, BURST_INCR);
+    for (int i = 0; i < 24; i++) begin
+      request.len = 8'(random_below(2));
+      push_read(request);
+      push_write(request);
+    end
+    wait_drain(4000);
+
+    // Sibling slots on consecutive cycles in every bank
+    for (int round = 0; round < 3; round++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        id = id_for(random_below(MASTERS), b, random_below(4));
+        id[3] = 1'b0;
+        id[2:0] = bank_of(id) ^ 3'(b) ^ id[2:0];
+        sibling = id ^ 11'h009;
+        if (bank_of(id) != 3'(b) || bank_of(sibling) != 3'(b) || id[10:4] != sibling[10:4])
+          fail("bench: sibling IDs built wrong");
+        for (int i = 0; i < 6; i++) begin
+          push_read(random_request(id, 5));
+          push_read(random_request(sibling, 5));
+          push_write(random_request(id, 5));
+          push_write(random_request(sibling, 5));
+        end
+      end
+      wait_drain(6000);
+    end
+
+    // Long reads of sibling IDs, split into linked pieces, with short ones in between
+    random_stalls(100);
+    for (int b = 0; b < BANKS; b += 3) begin
+      id = id_for(random_below(MASTERS), b, random_below(4));
+      id[3] = 1'b0;
+      id[2:0] = bank_of(id) ^ 3'(b) ^ id[2:0];
+      sibling = id ^ 11'h009;
+      for (int i = 0; i < 4; i++) begin
+        push_read(make_request(id, 8'(random_range(2, 9)), 3'd5, BURST_INCR));
+        push_read(make_request(sibling, 8'(random_below(2)), 3'd5, BURST_INCR));
+        push_read(make_request(sibling, 8'(random_range(2, 9)), 3'd5, BURST_INCR));
+        push_read(make_request(id, 8'(random_below(2)), 3'd5, BURST_INCR));
+      end
+    end
+    wait_drain(6000);
+
+    // Same ID, overlapping addresses, with stalls on every channel
+    random_stalls(60);
+    for (int i = 0; i < 4; i++) begin
+      id = random_id();
+      request = make_request(id, 8'd1, 3'd5, BURST_INCR);
+      for (int j = 0; j < 8; j++) begin
+        push_write(request);
+        push_read(request);
+      end
+    end
+    wait_drain(6000);
+    end_checks();
+  endtask
+
+  // QUOTA
+  task automatic test_quota();
+    int          master;
+    logic [10:0] ids[$];
+    logic [31:0] data;
+    bit          error;
+    power_on();
+    random_stalls(100);
+    mem_delay_min = 2;
+    mem_delay_max = 10;
+    master = 5;
+    for (int i = 0; i < 12; i++)
+      ids.push_back(id_for(master, i % BANKS, i / BANKS));
+
+    // Reads at, above and below the limit with the controller holding its answers
+    mem_hold_reads = 1'b1;
+    mem_read_release = 0;
+    set_limit(master, 4, 3);
+    expect_read(ADDR_LIMIT + 12'(4 * master), limit_word(4, 3), 1'b0);
+    for (int i = 0; i < 6; i++)
+      push_read(make_request(ids[i], 8'd0, 3'd5, BURST_INCR));
+    push_read(make_request(id_for(9, 1, 0), 8'd0, 3'd5, BURST_INCR));
+    wait_cycles(150);
+    if (read_seen[master] != 4)
+      fail($sformatf("master %0d at read limit 4 has %0d reads forwarded", master, read_seen[master]));
+    expect_occupancy(master);
+    set_limit(master, 6, 3);
+    wait_cycles(100);
+    if (read_seen[master] != 6)
+      fail($sformatf("master %0d with read limit raised to 6 has %0d reads forwarded", master, read_seen[master]));
+    expect_occupancy(master);
+    set_limit(master, 2, 3);
+    expect_occupancy(master);
+    for (int i = 6; i < 9; i++)
+      push_read(make_request(ids[i], 8'd1, 3'd5, BURST_INCR));
+    wait_cycles(100);
+    if (read_seen[master] != 6)
+      fail($sformatf("master %0d over its lowered limit forwarded a read (%0d)", master, read_seen[master]));
+    for (int i = 0; i < 8; i++) begin
+      mem_read_release = 1;
+      wait_cycles(60);
+      expect_occupancy(master);
+    end
+    mem_hold_reads = 1'b0;
+    wait_drain(3000);
+    expect_occupancy(master);
+
+    // Writes the same way
+    mem_hold_writes = 1'b1;
+    mem_write_release = 0;
+    set_limit(master, 512, 3);
+    for (int i = 0; i < 5; i++)
+      push_write(make_request(ids[i], 8'(random_below(4)), 3'd5, BURST_INCR));
+    wait_cycles(150);
+    if (write_seen[master] != 3)
+      fail($sformatf("master %0d at write limit 3 has %0d writes forwarded", master, write_seen[master]));
+    expect_occupancy(master);
+    set_limit(master, 512, 4);
+    wait_cycles(100);
+    if (write_seen[master] != 4)
+      fail($sformatf("master %0d with write limit raised to 4 has %0d writes forwarded", master, write_seen[master]));
+    set_limit(master, 512, 1);
+    expect_occupancy(master);
+    for (int i = 0; i < 6; i++) begin
+      mem_write_release = 1;
+      wait_cycles(60);
+      expect_occupancy(master);
+    end
+    mem_hold_writes = 1'b0;
+    wait_drain(3000);
+
+    // A zero field is refused and changes nothing
+    set_limit(master, 7, 9);
+    expect_write(ADDR_LIMIT + 12'(4 * master), limit_word(0, 5), 1'b1);
+    expect_write(ADDR_LIMIT + 12'(4 * master), limit_word(5, 0), 1'b1);
+    expect_write(ADDR_LIMIT + 12'(4 * master), 32'd0, 1'b1);
+    expect_read(ADDR_LIMIT + 12'(4 * master), limit_word(7, 9), 1'b0);
+    expect_occupancy(master);
+    expect_write(ADDR_LIMIT + 12'(4 * 63), 32'hffff_ffff, 1'b0);
+    expect_read(ADDR_LIMIT + 12'(4 * 63), limit_word(1023, 1023), 1'b0);
+    expect_read(ADDR_LIMIT, LIMIT_RESET, 1'b0);
+    check_register_map();
+
+    // Limit changes during random traffic from four masters
+    random_stalls(80);
+    mem_delay_min = 1;
+    mem_delay_max = 30;
+    ids.delete();
+    for (int m = 1; m <= 4; m++)
+      for (int i = 0; i < 6; i++)
+        ids.push_back(id_for(m, random_below(BANKS), random_below(4)));
+    for (int m = 1; m <= 4; m++)
+      set_limit(m, 1 + random_below(3), 1 + random_below(3));
+    queue_random_traffic(120, 0, 10, ids);
+    for (int i = 0; i < 120; i++)
+      push_write(random_request(ids[random_below(ids.size())], 10));
+    for (int step = 0; step < 16; step++) begin
+      int m;
+      m = 1 + random_below(4);
+      set_limit(m, 1 + random_below(8), 1 + random_below(8));
+      apb_read(ADDR_OCCUPANCY + 12'(4 * m), data, error);
+      wait_cycles(40 + random_below(80));
+    end
+    for (int m = 1; m <= 4; m++)
+      set_limit(m, 512, 512);
+    wait_drain(8000);
+    for (int m = 0; m <= 5; m++)
+      expect_occupancy(m);
+    end_checks();
+  endtask
+
+  // APB RESET
+  task automatic interrupted_transfer(int edges, bit write, int master, logic [31:0] value, bit hold_select);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    u_apb.junk_in_apb_reset = hold_select;
+    fork
+      u_apb.access(write, ADDR_LIMIT + 12'(4 * master), value, data, error, completed);
+      begin
+        repeat (edges) @(posedge pclk);
+        apb_reset_pulse();
+      end
+    join
+    u_apb.junk_in_apb_reset = 1'b0;
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    bit          error;
+    int          refused;
+    int          length;
+    longint      start;
+    int          master;
+    logic [10:0] pool[$];
+
+    // Core register access during the sweep, then in the first cycle core_ready is seen
+    wait_cycles(1);
+    both_reset_pulse();
+    @(posedge pclk);
+    apb_read(ADDR_STATUS, data, error);
+    if (error || data !== 32'd0)
+      fail($sformatf("STATUS right after both resets read %h (PSLVERR %b), expected 0", data, error));
+    expect_write(ADDR_LIMIT + 12'(4 * 3), limit_word(33, 44), 1'b1);
+    expect_read(ADDR_LIMIT + 12'(4 * 3), 32'd0, 1'b1);
+    refused = 0;
+    forever begin
+      apb_write(ADDR_LIMIT + 12'(4 * 3), limit_word(33, 44), error);
+      if (!error)
+        break;
+      refused++;
+      if (refused > 200) begin
+        fail("LIMIT write never accepted after the sweep");
+        break;
+      end
+    end
+    $display("otr_tb: %0d LIMIT writes refused during the sweep", refused);
+    expect_read(ADDR_LIMIT + 12'(4 * 3), limit_word(33, 44), 1'b0);
+    expect_occupancy(3);
+    expect_read(ADDR_LIMIT, LIMIT_RESET, 1'b0);
+    expect_read(ADDR_LIMIT + 12'(4 * 2), LIMIT_RESET, 1'b0);
+    expect_read(ADDR_STATUS, 32'd1, 1'b0);
+    wait_core_ready();
+    apb_read(ADDR_CONFIG, data, error);
+
+    // Background traffic keeps the core busy through every APB reset
+    random_stalls(80);
+    mem_delay_min = 1;
+    mem_delay_max = 30;
+    // Masters 10 to 25 read and 42 to 57 write, so master 7's occupancy stays exact
+    for (int i = 0; i < 24; i++)
+      pool.push_back(id_for(10 + random_below(16), random_below(BANKS), random_below(4)));
+    queue_random_traffic(150, 150, 10, pool);
+
+    // Length of one handshake
+    start = pclk_cycle;
+    set_limit(7, 100, 200);
+    length = int'(pclk_cycle - start);
+    $display("otr_tb: a LIMIT write takes %0d pclk cycles", length);
+
+    // presetn in each cycle of one handshake, on a write and on a read
+    master = 7;
+    for (int edges = 0; edges <= length + 1; edges++) begin
+      for (int write = 1; write >= 0; write--) begin
+        interrupted_transfer(edges, write[0], master, limit_word(100 + edges, 300 - edges), edges[0]);
+        // First cycle after the reset: PSLVERR allowed while the APB side refills core_ready
+        apb_read(ADDR_LIMIT + 12'(4 * master), data, error);
+        wait_core_ready();
+        apb_read(ADDR_LIMIT + 12'(4 * master), data, error);
+        if (error)
+          fail("LIMIT read refused after STATUS showed core_ready");
+        expect_read(ADDR_LIMIT + 12'(4 * master), data, 1'b0);
+        expect_occupancy(master);
+        expect_read(ADDR_LIMIT, LIMIT_RESET, 1'b0);
+      end
+    end
+
+    // An access in the first cycle after a plain APB reset
+    apb_reset_pulse();
+    apb_read(ADDR_STATUS, data, error);
+    wait_core_ready();
+    expect_read(ADDR_CONFIG, 32'(BANKS), 1'b0);
+    wait_drain(8000);
+    expect_read(ADDR_LIMIT, LIMIT_RESET, 1'b0);
+    expect_read(ADDR_LIMIT + 12'(4 * 3), limit_word(33, 44), 1'b0);
+    end_checks();
+  endtask
+
+  // CORE RESET
+  task automatic first_cycle_requests();
+    logic [10:0] id;
+    id = random_id();
+    push_read(make_request(id, 8'd1, 3'd5, BURST_INCR));
+    push_write(make_request(id, 8'd0, 3'd5, BURST_INCR));
+  endtask
+
+  task automatic core_reset_in_traffic();
+    longint rise;
+    junk_in_reset = 1'b1;
+    mem_junk_in_reset = 1'b1;
+    core_reset_pulse();
+    // rst_n is high again; queue the first-cycle requests before the next edge
+    rise = cycle;
+    first_cycle_requests();
+    junk_in_reset = 1'b0;
+    mem_junk_in_reset = 1'b0;
+    while (count_ar == 0 && cycle - rise < 400)
+      @(posedge clk);
+    if (count_ar == 0)
+      fail("read presented in the first cycle after a core reset never accepted");
+    else if (cycle - rise > 258)
+      fail($sformatf("first read after a core reset accepted %0d cycles after release, over 256", cycle - rise));
+  endtask
+
+  task automatic test_core_reset();
+    logic [10:0] pool[$];
+    logic [31:0] data;
+    bit          error;
+    int          length;
+    longint      start;
+    power_on();
+    random_stalls(75);
+    mem_delay_min = 1;
+    mem_delay_max = 30;
+    for (int i = 0; i < 30; i++)
+      pool.push_back(random_id());
+    set_limit(2, 10, 11);
+
+    // rst_n alone in the middle of traffic, twice
+    for (int round = 0; round < 2; round++) begin
+      queue_random_traffic(200, 200, 10, pool);
+      wait_cycles(300 + random_below(300));
+      fork
+        core_reset_in_traffic();
+        begin
+          @(negedge rst_n);
+          @(posedge pclk);
+          apb_read(ADDR_STATUS, data, error);
+          apb_read(ADDR_STATUS, data, error);
+          if (data !== 32'd0)
+            fail($sformatf("STATUS read %h during the sweep", data));
+          expect_read(ADDR_LIMIT + 12'(4 * 2), 32'd0, 1'b1);
+        end
+      join
+      queue_random_traffic(40, 40, 10, pool);
+      wait_drain(8000);
+      wait_core_ready();
+      expect_read(ADDR_LIMIT + 12'(4 * 2), LIMIT_RESET, 1'b0);
+      end_checks();
+    end
+
+    // rst_n in each pclk cycle of one handshake, on a write and on a read
+    start = pclk_cycle;
+    set_limit(4, 20, 30);
+    length = int'(pclk_cycle - start);
+    for (int edges = 0; edges <= length + 1; edges++) begin
+      for (int write = 1; write >= 0; write--) begin
+        bit completed;
+        logic [31:0] value;
+        value = limit_word(40 + edges, 50 + edges);
+        fork
+          u_apb.access(write[0], ADDR_LIMIT + 12'(4 * 4), value, data, error, completed);
+          begin
+            repeat (edges) @(posedge pclk);
+            core_reset_pulse();
+          end
+        join
+        if (!completed)
+          fail("APB transfer that met a core reset was never answered");
+        wait_core_ready();
+        apb_read(ADDR_LIMIT + 12'(4 * 4), data, error);
+        expect_read(ADDR_LIMIT, LIMIT_RESET, 1'b0);
+        expect_occupancy(4);
+        set_limit(4, 20, 30);
+      end
+    end
+
+    // Stray R and B to tags of a bank that has nothing open, while the other banks carry traffic
+    begin
+      logic [8:0]  tags[$];
+      logic [10:0] other_banks[$];
+      int          idle_bank;
+      idle_bank = random_below(BANKS);
+      for (int i = 0; i < 30; i++)
+        other_banks.push_back(id_for(random_below(MASTERS), (idle_bank + 1 + random_below(BANKS - 1)) % BANKS,
+                                     random_below(4)));
+      queue_random_traffic(80, 80, 10, other_banks);
+      wait_cycles(100);
+      for (int i = 0; i < 4; i++)
+        tags.push_back({3'(idle_bank), 6'(random32())});
+      stray_r_queue.push_back(tags[0]);
+      stray_r_queue.push_back(tags[1]);
+      stray_r_queue.push_back(tags[1]);
+      stray_b_queue.push_back(tags[2]);
+      stray_b_queue.push_back(tags[3]);
+      wait_drain(6000);
+      expect_read(ADDR_STRAY_R, 32'd3, 1'b0);
+      expect_read(ADDR_STRAY_B, 32'd2, 1'b0);
+      if (stray_r_sent != 3 || stray_b_sent != 2)
+        fail("bench: stray responses not sent as planned");
+      // The stray tags still work afterwards
+      queue_random_traffic(60, 60, 10, pool);
+      wait_drain(6000);
+      end_checks();
+    end
+
+    // A reset with the banks idle, then an access in its first cycle
+    core_reset_in_traffic();
+    wait_drain(3000);
+    wait_core_ready();
+    end_checks();
+  endtask
+
+  // BOTH RESETS
+  task automatic both_reset_in_traffic();
+    longint rise;
+    logic [31:0] data;
+    bit error;
+    junk_in_reset = 1'b1;
+    mem_junk_in_reset = 1'b1;
+    u_apb.junk_in_apb_reset = 1'b1;
+    both_reset_pulse();
+    rise = cycle;
+    first_cycle_requests();
+    junk_in_reset = 1'b0;
+    mem_junk_in_reset = 1'b0;
+    u_apb.junk_in_apb_reset = 1'b0;
+    @(posedge pclk);
+    apb_read(ADDR_STATUS, data, error);
+    if (error || data !== 32'd0)
+      fail($sformatf("STATUS in the first cycle after both resets read %h (PSLVERR %b)", data, error));
+    expect_read(ADDR_OCCUPANCY, 32'd0, 1'b1);
+    while (count_ar == 0 && cycle - rise < 400)
+      @(posedge clk);
+    if (count_ar == 0)
+      fail("read presented in the first cycle after both resets never accepted");
+  endtask
+
+  task automatic test_reset_both();
+    logic [10:0] pool[$];
+    // From the random start state straight into a minimum-length reset of both domains
+    both_reset_in_traffic();
+    wait_core_ready();
+    wait_drain(2000);
+    random_stalls(75);
+    mem_delay_min = 1;
+    mem_delay_max = 30;
+    for (int i = 0; i < 30; i++)
+      pool.push_back(random_id());
+    for (int round = 0; round < 2; round++) begin
+      set_limit(1, 3, 4);
+      queue_random_traffic(150, 150, 10, pool);
+      wait_cycles(200 + random_below(400));
+      both_reset_in_traffic();
+      queue_random_traffic(40, 40, 10, pool);
+      wait_drain(8000);
+      wait_core_ready();
+      expect_read(ADDR_LIMIT + 12'(4 * 1), LIMIT_RESET, 1'b0);
+      end_checks();
+    end
+  endtask
+
+  // EXCLUSIVE
+  task automatic test_exclusive();
+    request_t    request;
+    logic [10:0] id;
+    power_on();
+    random_stalls(80);
+    mem_delay_min = 1;
+    mem_delay_max = 20;
+    mem_exokay_on_lock = 1'b1;
+    check_lock_okay = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      id = random_id();
+      request = make_request(id, 8'(random_below(2)), 3'd5, BURST_INCR);
+      request.addr[5:0] = 6'd0;
+      request.lock = 1'b1;
+      push_read(request);
+      push_write(request);
+      if (chance(50)) begin
+        push_read(random_request(random_id(), 10));
+        push_write(random_request(random_id(), 10));
+      end
+    end
+    wait_drain(6000);
+    end_checks();
+  endtask
+
+  // SPACED BEATS
+  task automatic test_spaced();
+    longint start_cycle;
+    longint start_beats;
+    real    rate;
+    power_on();
+    random_stalls(100);
+    mem_delay_min = 2;
+    mem_delay_max = 8;
+    mem_spacing_min = 40;
+    mem_spacing_max = 90;
+    max_release_wait = 0;
+    // Every ID used once, so every read is a chain head
+    for (int i = 0; i < 400; i++) begin
+      logic [10:0] id;
+      id = 11'(i * 5 + 3);
+      push_read(make_request(id, 8'(i % 4 == 3 ? 0 : 1), 3'd5, BURST_INCR));
+    end
+    wait_cycles(100);
+    start_cycle = cycle;
+    start_beats = count_r;
+    wait_cycles(300);
+    rate = real'(count_r - start_beats) / real'(cycle - start_cycle);
+    $display("otr_tb: spaced two-beat reads, R beats per cycle %0.3f", rate);
+    wait_drain(6000);
+    $display("otr_tb: longest wait of a head beat for release %0d cycles", max_release_wait);
+    if (max_release_wait > 20)
+      fail($sformatf("a chain head's beat waited %0d cycles for release", max_release_wait));
+    end_checks();
+  endtask
+
+  // LONG BURSTS
+  task automatic test_bursts();
+    request_t request;
+    power_on();
+    random_stalls(85);
+    mem_delay_min = 1;
+    mem_delay_max = 25;
+    for (int i = 0; i < 10; i++) begin
+      push_read(make_request(random_id(), 8'(random_range(2, 15)), 3'(random_range(3, 5)), BURST_INCR));
+      push_read(make_request(random_id(), 8'(random_range(2, 15)), 3'(random_range(0, 5)), BURST_FIXED));
+      push_read(make_request(random_id(), 8'((4 << random_below(3)) - 1), 3'(random_range(2, 5)), BURST_WRAP));
+      push_read(make_request(random_id(), 8'd1, 3'd5, BURST_WRAP));
+      push_write(make_request(random_id(), 8'd3, 3'd5, BURST_INCR));
+      push_write(make_request(random_id(), 8'd15, 3'd5, BURST_INCR));
+      push_write(make_request(random_id(), 8'(random_range(2, 15)), 3'(random_below(6)), BURST_FIXED));
+      push_write(make_request(random_id(), 8'((2 << random_below(4)) - 1), 3'd5, BURST_WRAP));
+    end
+    // Two reads of 64 pieces each in one bank, more than its 64 read tags
+    request = make_request(id_for(random_below(MASTERS), 3, 0), 8'd127, 3'd5, BURST_INCR);
+    request.addr[11:0] = 12'h000;
+    push_read(request);
+    push_read(make_request(id_for(random_below(MASTERS), 3, 1), 8'd1, 3'd5, BURST_INCR));
+    request = make_request(id_for(random_below(MASTERS), 3, 2), 8'd127, 3'd5, BURST_INCR);
+    request.addr[11:0] = 12'h000;
+    push_read(request);
+    request = make_request(random_id(), 8'd255, 3'd4, BURST_INCR);
+    request.addr[11:0] = 12'h000;
+    push_read(request);
+    request = make_request(random_id(), 8'd255, 3'd4, BURST_INCR);
+    request.addr[11:0] = 12'h000;
+    push_write(request);
+    request = make_request(random_id(), 8'd127, 3'd5, BURST_INCR);
+    request.addr[11:0] = 12'h000;
+    push_write(request);
+    wait_drain(10000);
+    end_checks();
+  endtask
+
+  // CPU BUS
+  task automatic test_cpu_bus();
+    logic [10:0] any_id[$];
+    power_on();
+    random_stalls(90);
+    queue_random_traffic(40, 40, 0, any_id);
+    wait_cycles(200);
+    // The bus has no reset and keeps flowing through one
+    core_reset_pulse();
+    wait_cycles(300);
+    wait_core_ready();
+    queue_random_traffic(40, 40, 0, any_id);
+    wait_drain(3000);
+    if (cpu_edges < 500)
+      fail("cpu bus checked for too few cycles");
+    end_checks();
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_ar;
+    longint start_aw;
+    longint start_r;
+    longint start_w;
+    longint window;
+    real    ar_rate;
+    real    aw_rate;
+    real    r_rate;
+    real    w_rate;
+    power_on();
+    random_stalls(100);
+    mem_in_order = 1'b1;
+    mem_delay_min = 8;
+    mem_delay_max = 8;
+    for (int i = 0; i < 1500; i++) begin
+      push_read(make_request(random_id(), 8'd0, 3'd5, BURST_INCR));
+      push_write(make_request(random_id(), 8'd0, 3'd5, BURST_INCR));
+    end
+    wait_cycles(250);
+    start_cycle = cycle;
+    start_ar = count_ar;
+    start_aw = count_aw;
+    start_r = count_r;
+    start_w = count_w;
+    wait_cycles(1000);
+    window = cycle - start_cycle;
+    ar_rate = real'(count_ar - start_ar) / real'(window);
+    aw_rate = real'(count_aw - start_aw) / real'(window);
+    r_rate = real'(count_r - start_r) / real'(window);
+    w_rate = real'(count_w - start_w) / real'(window);
+    $display("FIGURE ar_per_cycle %0.3f", ar_rate);
+    $display("FIGURE aw_per_cycle %0.3f", aw_rate);
+    $display("FIGURE read_beats_per_cycle %0.3f", r_rate);
+    $display("FIGURE write_beats_per_cycle %0.3f", w_rate);
+    if (ar_rate < 0.98 || aw_rate < 0.98 || r_rate < 0.98 || w_rate < 0.98)
+      fail("sustained rate below 0.98 per cycle");
+    wait_drain(4000);
+    end_checks();
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int request_max;
+    int release_max;
+    power_on();
+    random_stalls(100);
+    mem_delay_min = 3;
+    mem_delay_max = 3;
+    latency_enable = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 3; i++) begin
+        logic [10:0] id;
+        id = id_for(random_below(MASTERS), b, random_below(4));
+        push_read(make_request(id, 8'(i == 2 ? 1 : 0), 3'd5, BURST_INCR));
+        wait_drain(200);
+        wait_cycles(10);
+        push_write(make_request(id, 8'd0, 3'd5, BURST_INCR));
+        wait_drain(200);
+        wait_cycles(10);
+      end
+    end
+    latency_enable = 1'b0;
+    request_max = 0;
+    release_max = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      $display("bank %0d request_latency_cycles %0d release_latency_cycles %0d", b, request_latency_max[b],
+               release_latency_max[b]);
+      if (request_latency_seen[b] == 0 || release_latency_seen[b] == 0)
+        fail($sformatf("no latency measured for bank %0d", b));
+      if (request_latency_max[b] > request_max)
+        request_max = request_latency_max[b];
+      if (release_latency_max[b] > release_max)
+        release_max = release_latency_max[b];
+    end
+    $display("FIGURE request_latency_max_cycles %0d", request_max);
+    $display("FIGURE release_latency_max_cycles %0d", release_max);
+    if (request_max > 7 || release_max > 7)
+      fail("latency over 7 cycles");
+    end_checks();
+  endtask
+
+  // RUN SELECTION
+  string test_name;
+  int    seed;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random(seed);
+    if ($value$plusargs("core_reset_cycles=%d", core_reset_cycles))
+      $display("otr_tb: rst_n held for %0d clk cycles", core_reset_cycles);
+    if ($value$plusargs("apb_reset_cycles=%d", apb_reset_cycles))
+      $display("otr_tb: presetn held for %0d pclk cycles", apb_reset_cycles);
+    watchdog_cycles = 40000;
+    $display("otr_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "random": test_random();
+      "ordering": test_ordering();
+      "quota": test_quota();
+      "apb_reset": test_apb_reset();
+      "core_reset": test_core_reset();
+      "reset_both": test_reset_both();
+      "exclusive": test_exclusive();
+      "spaced": test_spaced();
+      "bursts": test_bursts();
+      "cpu_bus": test_cpu_bus();
+      "workload": test_workload();
+      "latency": test_latency();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("otr_tb: %0d cycles, %0d reads, %0d writes, %0d R beats, %0d W beats", cycle, count_ar, count_aw,
+             count_r, count_w);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish(0);
+  end
+
+endmodule
