@@ -1,0 +1,39 @@
+# Supply grid of the top: M1 and M2 rails with M5 straps under the spine and strips, M8 and M9 straps across the
+# die, and via stacks from M9 down to the banks' M6 supply pins and to the quota SRAM's M4 pins.
+source [file join [file dirname [info script]] geometry.tcl]
+
+# NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [::otr::setting OTR_M5_PITCH] -offset 1.5
+# One M8 pair runs along the middle of the centre channel, where the CPU repeaters stand over the bank columns.
+lassign $::otr::centre_span centre_lly centre_ury
+set m8_offset [expr {fmod(($centre_lly + $centre_ury) / 2 - $::otr::strap_width - $::otr::core_lly, $::otr::strap_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $::otr::strap_width -spacing $::otr::strap_width \
+    -pitch $::otr::strap_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $::otr::strap_width -spacing $::otr::strap_width \
+    -pitch $::otr::strap_pitch -offset [expr {$::otr::strap_offset - $::otr::core_llx}]
+
+# Cut pitches keep the stacked vias apart as the deck asks (V6 0.078 um, V8 0.114 um).
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.12 0.12}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.12 0.12}
+
+# BANKS
+# Each crossing of an M9 strap with a bank's M6 pin gets a via stack. Its M7 pad takes the tracks under the strap,
+# about a tenth of a bank column at this pitch, and the CPU buses keep off them.
+define_pdn_grid -macro -cells otr_bank -name bank -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch {0.12 0.12}
+
+# QUOTA SRAM
+define_pdn_grid -macro -cells fakeregfile_64x64 -name sram -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.12 0.12}

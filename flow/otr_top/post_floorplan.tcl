@@ -1,0 +1,1 @@
+source $::env(FLOW_COMMON_DIR)/scan_swap.tcl
