@@ -245,6 +245,8 @@ module otr_front_end #(
   logic [10:0] change_write_held;
   logic [10:0] change_read_value;
   logic [10:0] change_write_value;
+  logic [10:0] change_read_value_up;
+  logic [10:0] change_write_value_up;
   logic        change_block;
 
   for (genvar m = 0; m < 64; m++) begin : gen_master
@@ -258,6 +260,7 @@ module otr_front_end #(
       .hold       (change_hit[m] && change_hold),
       .load       (change_hit[m] && change_load),
       .load_value (change_read_value),
+      .load_value_up (change_read_value_up),
       .value      (read_headroom[m]),
       .positive   (read_positive[m])
     );
@@ -272,6 +275,7 @@ module otr_front_end #(
       .hold       (change_hit[m] && change_hold),
       .load       (change_hit[m] && change_load),
       .load_value (change_write_value),
+      .load_value_up (change_write_value_up),
       .value      (write_headroom[m]),
       .positive   (write_positive[m])
     );
@@ -303,6 +307,8 @@ module otr_front_end #(
       change_write_held <= '0;
       change_read_value <= '0;
       change_write_value <= '0;
+      change_read_value_up <= '0;
+      change_write_value_up <= '0;
     end else begin
       change_read_phase <= adjust_valid;
       change_sum_phase <= change_read_phase;
@@ -319,6 +325,8 @@ module otr_front_end #(
       change_write_held <= query_write + {10'd0, change_write_give};
       change_read_value <= change_read_held + change_read_difference + {10'd0, change_read_give};
       change_write_value <= change_write_held + change_write_difference + {10'd0, change_write_give};
+      change_read_value_up <= change_read_held + change_read_difference + {10'd0, change_read_give} + 11'd1;
+      change_write_value_up <= change_write_held + change_write_difference + {10'd0, change_write_give} + 11'd1;
     end
   end
 

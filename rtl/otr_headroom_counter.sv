@@ -9,6 +9,7 @@ module otr_headroom_counter #(
   input  logic        hold,
   input  logic        load,
   input  logic [10:0] load_value,
+  input  logic [10:0] load_value_up,   // load_value + 1
   output logic [10:0] value,
   output logic        positive
 );
@@ -23,7 +24,8 @@ module otr_headroom_counter #(
   logic        value_zero;
   logic        value_one;
   logic        value_two;
-  logic [10:0] base;
+  logic [10:0] value_up;
+  logic [10:0] value_down;
 
   // Take and give are applied one cycle late so that the sum starts from flops.
   // The pending take is accounted for in the check by asking for more than one.
@@ -37,7 +39,8 @@ module otr_headroom_counter #(
   assign value_zero = (value == 11'd0);
   assign value_one = (value == 11'd1);
   assign value_two = (value == 11'd2);
-  assign base = load ? load_value : value;
+  assign value_up = value + 11'd1;
+  assign value_down = value - 11'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -49,12 +52,14 @@ module otr_headroom_counter #(
     end else begin
       take_q <= take;
       give_q <= give;
-      if (up) begin
-        value <= base + 11'd1;
+      // The loaded value comes with its increment ready, so the load select
+      // follows the counter's own adder instead of feeding it.
+      if (load) begin
+        value <= up ? load_value_up : load_value;
+      end else if (up) begin
+        value <= value_up;
       end else if (down) begin
-        value <= base - 11'd1;
-      end else begin
-        value <= base;
+        value <= value_down;
       end
       if (hold || load) begin
         above_zero <= 1'b0;

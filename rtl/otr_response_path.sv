@@ -76,8 +76,9 @@ module otr_response_path #(
     end
   end
 
-  assign m_axi_rready = ready && rst_n;
-  assign m_axi_bready = ready && rst_n;
+  // The top masks these with its south reset, so no reset gate crosses the spine here.
+  assign m_axi_rready = ready;
+  assign m_axi_bready = ready;
 
   // CONTROLLER INPUT REGISTERS
   logic         r_valid;
