@@ -16,9 +16,9 @@ module otr_response_merge #(
 );
 
   logic [INPUTS-1:0] buffer_empty;
-  logic [INPUTS-1:0] candidate;
   logic [WIDTH-1:0]  head_data [INPUTS];
   logic [INPUTS-1:0] taken;
+  logic              all_empty;
 
   // BUFFERS WITH BYPASS
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
@@ -41,22 +41,28 @@ module otr_response_merge #(
       .empty     (buffer_empty[i]),
       .head_data (head_data[i])
     );
-
-    assign candidate[i] = in_valid[i] || !buffer_empty[i];
   end
 
+  assign all_empty = &buffer_empty;
+
   // ROUND ROBIN
-  // The order after each winner is kept as a registered mask per input, so the late
-  // valids from the spine pass only two gates before the grant.
+  // Buffered beats go first, and an arriving beat bypasses only when every buffer is
+  // empty. The choice between the two comes from registered state, so the late valids
+  // from the spine pass only two gates before the grant. The order after each winner
+  // is kept as a registered mask per input.
   logic [INPUTS-1:0] ahead [INPUTS];     // inputs served before input i
   logic [INPUTS-1:0] next_ahead [INPUTS];
+  logic [INPUTS-1:0] buffered_grant;
+  logic [INPUTS-1:0] bypass_grant;
   logic [INPUTS-1:0] grant;
 
   for (genvar i = 0; i < INPUTS; i++) begin : g_grant
-    assign grant[i] = candidate[i] && ((candidate & ahead[i]) == '0);
+    assign buffered_grant[i] = !buffer_empty[i] && ((~buffer_empty & ahead[i]) == '0);
+    assign bypass_grant[i] = in_valid[i] && ((in_valid & ahead[i]) == '0);
   end
 
-  assign out_load = out_space && (candidate != '0);
+  assign grant = all_empty ? bypass_grant : buffered_grant;
+  assign out_load = out_space && (!all_empty || (in_valid != '0));
   assign taken = out_load ? grant : '0;
 
   // Input m is ahead of input i when it comes first counting on from the winner j.
@@ -112,14 +118,21 @@ module otr_response_merge #(
   logic [WIDTH-1:0] selected;
   logic             output_clk;
 
-  // Bypass and buffer head have separate selects, so the late bypass data meets one AND-OR.
+  // The bypass and buffer selects are split on registered state, so the late bypass
+  // data meets one AND-OR.
+  logic [WIDTH-1:0] bypass_selected;
+  logic [WIDTH-1:0] buffered_selected;
+
   always_comb begin
-    selected = '0;
+    bypass_selected = '0;
+    buffered_selected = '0;
     for (int i = 0; i < INPUTS; i++) begin
-      selected = selected | (in_data[i*WIDTH +: WIDTH] & {WIDTH{grant[i] && buffer_empty[i]}});
-      selected = selected | (head_data[i] & {WIDTH{grant[i] && !buffer_empty[i]}});
+      bypass_selected = bypass_selected | (in_data[i*WIDTH +: WIDTH] & {WIDTH{bypass_grant[i]}});
+      buffered_selected = buffered_selected | (head_data[i] & {WIDTH{buffered_grant[i]}});
     end
   end
+
+  assign selected = all_empty ? bypass_selected : buffered_selected;
 
   otr_clock_gate u_output_gate (
     .clk       (clk),
