@@ -81,6 +81,7 @@ export SCAN_SYNC_FIRST = *u_sync_*.stage*
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(OTR_FLOW)/post_global_place.tcl
+export POST_RESIZE_TCL = $(OTR_FLOW)/post_resize.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -159,6 +159,17 @@ proc ::otr::free_x {row taken x width} {
     return $best
 }
 
+# Columns under the M9 straps, where the grid's via stacks take most M7 tracks. No stage cell or repeater stands
+# in them, so that every bit's wire can keep to its own pin's track.
+set ::otr::strap_columns {}
+foreach centre [::otr::strap_centres] {
+    lappend ::otr::strap_columns [list [::otr::dbu [expr {$centre - $::otr::strap_width}]] \
+        [::otr::dbu [expr {$centre + $::otr::strap_width}]]]
+}
+proc ::otr::row_cells_and_straps {row} {
+    lsort -integer -index 0 [concat [::otr::row_cells $row] $::otr::strap_columns]
+}
+
 # STAGES
 set placed 0
 foreach {port edge strip} {
@@ -208,7 +219,7 @@ foreach {port edge strip} {
     if {[llength $rows] < $row_count} {
         error "otr_top CPU stages: $port needs $row_count rows in the $strip"
     }
-    set taken [lmap row $rows {::otr::row_cells $row}]
+    set taken [lmap row $rows {::otr::row_cells_and_straps $row}]
 
     set index 0
     foreach item $groups {
@@ -251,7 +262,7 @@ foreach {port edge strip} {
         if {[llength $rows] < $row_count} {
             error "otr_top CPU stages: $port repeaters need $row_count rows in the centre channel"
         }
-        set taken [lmap row $rows {::otr::row_cells $row}]
+        set taken [lmap row $rows {::otr::row_cells_and_straps $row}]
         set index 0
         foreach item $repeaters {
             lassign $item pin_x repeater

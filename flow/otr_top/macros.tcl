@@ -69,3 +69,27 @@ foreach inst [concat $banks $srams] {
     set ury [expr {min([::otr::um [$box yMax]] + $keep_out, $::otr::core_ury)}]
     ::otr::blockage $llx $lly $urx $ury
 }
+
+# NORTH END
+# The upstream port's skid registers and the arbiter's B merge answer the north pins within the cycle (ready in,
+# valid and ready out), so they are kept at the north end of the spine, as the floorplan plans them. Left free, the
+# placer drew them to the middle of the spine after the banks' response buses. The region is inclusive: other cells
+# may share it.
+set north_region [odb::dbRegion_create $block north_end]
+odb::dbBox_create $north_region [::otr::dbu [expr {$::otr::spine_llx + $keep_out}]] \
+    [::otr::dbu [dict get $::otr::pair_y 0]] [::otr::dbu [expr {$::otr::spine_urx - $keep_out}]] \
+    [::otr::dbu [lindex $::otr::north_strip 1]]
+$north_region setRegionType INCLUSIVE
+set north_group [odb::dbGroup_create $north_region north_end]
+set members 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_upstream_port.* $name] || [string match u_response_path.u_arbiter.u_b_merge.* $name]} {
+        $north_group addInst $inst
+        incr members
+    }
+}
+if {$members == 0} {
+    error "otr_top macros: no cell of the upstream port or the B merge for the north end"
+}
+puts "otr_top north end: $members cells"
