@@ -174,7 +174,11 @@ added at mid-spine for every pair, which uses the spare cycle.
 
 The sustained rate upstream is one AR, one AW, one W beat and one R beat per
 cycle, and one B per cycle. At 256 bits and 1.1 GHz a beat per cycle is about
-35 GB/s in each direction.
+35 GB/s in each direction. The R rate holds for any spread of the traffic over the
+banks: one bank alone, or one pair alone, also releases one R beat per cycle while
+``s_axi_rready`` is high, because one ID lives in one bank and a single streaming
+master must not be limited to a fraction of the port. The bank's four response
+credits cover the four-cycle credit loop for that reason.
 
 Quota
 -----

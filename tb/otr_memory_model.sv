@@ -112,10 +112,15 @@ module otr_memory_model
     return 2'b00;
   endfunction
 
+  // Stray responses carry any code, since they must be dropped whatever they say
+  function automatic logic [1:0] stray_code();
+    return 2'(random_below(4));
+  endfunction
+
   function automatic int pick_read();
     int candidates[$];
     foreach (reads[i]) begin
-      if (reads[i].ready_at <= now) begin
+      if (reads[i].ready_at <= now && (reads[i].started || int'(reads[i].id[5:0]) != mem_withheld_tag)) begin
         if (reads[i].started || !mem_hold_reads || mem_read_release > 0)
           candidates.push_back(i);
         if (mem_in_order)
@@ -124,13 +129,16 @@ module otr_memory_model
     end
     if (candidates.size() == 0)
       return -1;
+    if (mem_newest_first)
+      return candidates[candidates.size() - 1];
     return candidates[random_below(candidates.size())];
   endfunction
 
   function automatic int pick_response();
     int candidates[$];
     foreach (responses[i]) begin
-      if (responses[i].ready_at <= now && (!mem_hold_writes || mem_write_release > 0)) begin
+      if (responses[i].ready_at <= now && (!mem_hold_writes || mem_write_release > 0)
+          && int'(responses[i].id[5:0]) != mem_withheld_tag) begin
         candidates.push_back(i);
         if (mem_in_order)
           break;
@@ -138,6 +146,8 @@ module otr_memory_model
     end
     if (candidates.size() == 0)
       return -1;
+    if (mem_newest_first)
+      return candidates[candidates.size() - 1];
     return candidates[random_below(candidates.size())];
   endfunction
 
@@ -230,7 +240,7 @@ module otr_memory_model
           m_axi_rvalid <= 1'b1;
           m_axi_rid <= stray_r_queue.pop_front();
           m_axi_rdata <= random_data();
-          m_axi_rresp <= 2'b00;
+          m_axi_rresp <= stray_code();
           m_axi_rlast <= 1'b1;
           r_current_stray = 1'b1;
         end else if (pick >= 0) begin
@@ -261,7 +271,7 @@ module otr_memory_model
         if (stray_b_queue.size() > 0) begin
           m_axi_bvalid <= 1'b1;
           m_axi_bid <= stray_b_queue.pop_front();
-          m_axi_bresp <= 2'b00;
+          m_axi_bresp <= stray_code();
           b_current_stray = 1'b1;
         end else if (pick >= 0) begin
           if (mem_hold_writes)

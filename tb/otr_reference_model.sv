@@ -490,6 +490,7 @@ module otr_reference_model
     if (rtag_open[index])
       fail($sformatf("m_axi AR reuses read tag %h while it is open", m_axi_arid));
     rtag_open[index] = 1'b1;
+    read_tag_uses[index]++;
     note_tags_open(index / TAGS, 1'b0);
     rtag_serial[index] = piece.serial;
     rtag_beat[index] = 0;
@@ -539,6 +540,7 @@ module otr_reference_model
     if (wtag_open[index])
       fail($sformatf("m_axi AW reuses write tag %h while it is open", m_axi_awid));
     wtag_open[index] = 1'b1;
+    write_tag_uses[index]++;
     note_tags_open(index / TAGS, 1'b1);
     wtag_serial[index] = write.serial;
     master = int'(master_of(write.request.id));

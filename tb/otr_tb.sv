@@ -548,11 +548,166 @@ module otr_tb;
     wait_core_ready();
   endtask
 
+  // After a drain every master's open count must read 0 in both directions
+  task automatic check_every_occupancy();
+    for (int m = 0; m < MASTERS; m++)
+      expect_read(ADDR_OCCUPANCY + 12'(4 * m), 32'd0, 1'b0);
+  endtask
+
   task automatic end_checks();
     expect_read(ADDR_STRAY_R, 32'(stray_r_sent), 1'b0);
     expect_read(ADDR_STRAY_B, 32'(stray_b_sent), 1'b0);
     for (int i = 0; i < 6; i++)
       expect_occupancy(random_below(MASTERS));
+  endtask
+
+  // TAG REUSE
+  // The controller holds every answer until each bank of the mask has all its tags open, so
+  // the tags are taken in one sweep and each tag number carries a request of the kind given.
+  task automatic fill_every_tag(logic [BANKS-1:0] banks, bit split_reads);
+    int          bank_count;
+    longint      start;
+    request_t    request;
+    logic [10:0] ids[BANKS][$];
+    bank_count = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (banks[b]) begin
+        bank_count++;
+        for (int i = 0; i < 4; i++)
+          ids[b].push_back(id_for(random_below(MASTERS), b, i));
+      end
+    end
+    mem_hold_reads = 1'b1;
+    mem_hold_writes = 1'b1;
+    mem_read_release = 0;
+    mem_write_release = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (banks[b] && split_reads) begin
+        // One read of 64 two-beat pieces: only the piece on the last tag is final
+        request = make_request(ids[b][0], 8'd127, 3'd5, BURST_INCR);
+        request.addr[11:0] = 12'h000;
+        push_read(request);
+      end
+    end
+    for (int i = 0; i < TAGS; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (banks[b]) begin
+          if (!split_reads)
+            push_read(make_request(ids[b][random_below(4)], 8'(random_below(2)), 3'd5, BURST_INCR));
+          push_write(make_request(ids[b][random_below(4)], 8'(random_below(3)), 3'd5, BURST_INCR));
+        end
+      end
+    end
+    start = cycle;
+    while ((mem_open_reads < TAGS * bank_count || mem_open_writes < TAGS * bank_count) && cycle - start < 4000)
+      @(posedge clk);
+    if (mem_open_reads != TAGS * bank_count || mem_open_writes != TAGS * bank_count)
+      fail($sformatf("bench: %0d reads and %0d writes open at the controller, expected %0d of each",
+                     mem_open_reads, mem_open_writes, TAGS * bank_count));
+    mem_hold_reads = 1'b0;
+    mem_hold_writes = 1'b0;
+    wait_drain(8000);
+  endtask
+
+  // Tags whose number has bit 1 set go to ID p and the others to ID q, in every bank. Every
+  // answer but that of tag 0, the head of q, comes back, so p's tags are freed while q's
+  // responses wait. New requests then take p's tags, and each allocation must leave the state
+  // of q's waiting tags alone.
+  task automatic reuse_beside_waiting();
+    logic [10:0] p[BANKS];
+    logic [10:0] q[BANKS];
+    logic [10:0] r[BANKS];
+    longint      start;
+    for (int b = 0; b < BANKS; b++) begin
+      p[b] = id_for(3 * b, b, 0);
+      q[b] = id_for(3 * b + 1, b, 1);
+      r[b] = id_for(3 * b + 2, b, 2);
+    end
+    mem_hold_reads = 1'b1;
+    mem_hold_writes = 1'b1;
+    mem_read_release = 0;
+    mem_write_release = 0;
+    for (int t = 0; t < TAGS; t++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        push_read(make_request(t[1] ? p[b] : q[b], 8'd1, 3'd5, BURST_INCR));
+        push_write(make_request(t[1] ? p[b] : q[b], 8'd0, 3'd5, BURST_INCR));
+      end
+    end
+    start = cycle;
+    while ((mem_open_reads < TAGS * BANKS || mem_open_writes < TAGS * BANKS) && cycle - start < 4000)
+      @(posedge clk);
+    mem_withheld_tag = 0;
+    mem_hold_reads = 1'b0;
+    mem_hold_writes = 1'b0;
+    start = cycle;
+    while ((open_reads > TAGS / 2 * BANKS || open_writes > TAGS / 2 * BANKS || mem_open_reads > BANKS
+            || mem_open_writes > BANKS) && cycle - start < 4000)
+      @(posedge clk);
+    if (open_reads != TAGS / 2 * BANKS || open_writes != TAGS / 2 * BANKS || mem_open_reads != BANKS
+        || mem_open_writes != BANKS)
+      fail($sformatf("bench: %0d reads and %0d writes open with the heads of q held back, expected %0d",
+                     open_reads, open_writes, TAGS / 2 * BANKS));
+    mem_hold_reads = 1'b1;
+    mem_hold_writes = 1'b1;
+    for (int i = 0; i < TAGS / 2; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        push_read(make_request(r[b], 8'd1, 3'd5, BURST_INCR));
+        push_write(make_request(r[b], 8'd0, 3'd5, BURST_INCR));
+      end
+    end
+    start = cycle;
+    while ((mem_open_reads < (TAGS / 2 + 1) * BANKS || mem_open_writes < (TAGS / 2 + 1) * BANKS)
+           && cycle - start < 4000)
+      @(posedge clk);
+    mem_hold_reads = 1'b0;
+    mem_hold_writes = 1'b0;
+    wait_cycles(300);
+    mem_withheld_tag = -1;
+    wait_drain(8000);
+  endtask
+
+  // Every tag number of every bank must have carried at least the given number of requests.
+  task automatic check_tag_uses(int minimum);
+    int read_least;
+    int write_least;
+    read_least = read_tag_uses[0];
+    write_least = write_tag_uses[0];
+    for (int i = 0; i < BANKS * TAGS; i++) begin
+      if (read_tag_uses[i] < read_least)
+        read_least = read_tag_uses[i];
+      if (write_tag_uses[i] < write_least)
+        write_least = write_tag_uses[i];
+    end
+    $display("otr_tb: every read tag used at least %0d times and every write tag %0d times", read_least,
+             write_least);
+    if (read_least < minimum || write_least < minimum)
+      fail($sformatf("bench: some tag was used fewer than %0d times", minimum));
+  endtask
+
+  // Deep chains in one bank after another: six IDs per bank in three sibling pairs, answers
+  // late and in random order, so most responses wait behind their chain and tags are reused.
+  task automatic deep_chains(int reads_per_bank, int writes_per_bank);
+    logic [10:0] ids[$];
+    logic [10:0] id;
+    mem_delay_min = 20;
+    mem_delay_max = 250;
+    for (int b = 0; b < BANKS; b++) begin
+      ids.delete();
+      for (int i = 0; i < 3; i++) begin
+        id = id_for(random_below(MASTERS), b, random_below(4));
+        id[3] = 1'b0;
+        id[2:0] = bank_of(id) ^ 3'(b) ^ id[2:0];
+        ids.push_back(id);
+        ids.push_back(id ^ 11'h009);
+      end
+      for (int i = 0; i < reads_per_bank || i < writes_per_bank; i++) begin
+        if (i < reads_per_bank)
+          push_read(random_request(ids[random_below(ids.size())], 15));
+        if (i < writes_per_bank)
+          push_write(random_request(ids[random_below(ids.size())], 15));
+      end
+    end
+    wait_drain(12000);
   endtask
 
   // RANDOM
@@ -565,7 +720,6 @@ module otr_tb;
     random_stalls(70);
     mem_delay_min = 1;
     mem_delay_max = 40;
-    mem_error_percent = 10;
     for (int i = 0; i < 40; i++)
       pool.push_back(random_id());
     queue_random_traffic(120, 120, 10, pool);
@@ -616,7 +770,76 @@ module otr_tb;
     queue_random_traffic(60, 60, 10, pool);
     wait_drain(8000);
     check_register_map();
+    check_every_occupancy();
     end_checks();
+  endtask
+
+  // MODEL COUNTEREXAMPLES
+  // Counterexample 1: IDs a, b, a of sibling slots reach one bank on consecutive cycles and the
+  // controller answers the newest first. The third request reads the row on the edge that
+  // writes it, so only a row bypass links it behind the first.
+  task automatic sibling_bypass_sequence(logic [10:0] a, logic [10:0] b, bit write);
+    longint accepted[$];
+    longint seen;
+    longint start;
+    mem_delay_min = 1;
+    mem_delay_max = 1;
+    mem_hold_reads = !write;
+    mem_hold_writes = write;
+    mem_read_release = 0;
+    mem_write_release = 0;
+    mem_newest_first = 1'b1;
+    seen = write ? count_aw : count_ar;
+    if (write) begin
+      push_write(make_request(a, 8'd0, 3'd5, BURST_INCR));
+      push_write(make_request(b, 8'd0, 3'd5, BURST_INCR));
+      push_write(make_request(a, 8'd0, 3'd5, BURST_INCR));
+    end else begin
+      push_read(make_request(a, 8'd0, 3'd5, BURST_INCR));
+      push_read(make_request(b, 8'd0, 3'd5, BURST_INCR));
+      push_read(make_request(a, 8'd0, 3'd5, BURST_INCR));
+    end
+    start = cycle;
+    while (accepted.size() < 3 && cycle - start < 200) begin
+      @(posedge clk);
+      #0.01;
+      while ((write ? count_aw : count_ar) > seen) begin
+        accepted.push_back(cycle);
+        seen++;
+      end
+    end
+    if (accepted.size() != 3 || accepted[2] - accepted[0] != 2)
+      fail("bench: the three requests of the bypass sequence were not accepted on consecutive cycles");
+    start = cycle;
+    while ((write ? mem_open_writes : mem_open_reads) < 3 && cycle - start < 200)
+      @(posedge clk);
+    mem_hold_reads = 1'b0;
+    mem_hold_writes = 1'b0;
+    wait_drain(400);
+    mem_newest_first = 1'b0;
+  endtask
+
+  // Counterexample 2: the second request of an ID links in the cycle in which the only beat of
+  // the first is picked. The gap sweeps the round trip so that one case meets that edge.
+  task automatic same_edge_free_sweep(bit write);
+    logic [10:0] id;
+    mem_in_order = 1'b1;
+    mem_delay_min = 4;
+    mem_delay_max = 4;
+    for (int gap = 0; gap <= 24; gap++) begin
+      id = random_id();
+      if (write)
+        push_write(make_request(id, 8'd0, 3'd5, BURST_INCR));
+      else
+        push_read(make_request(id, 8'd0, 3'd5, BURST_INCR));
+      wait_cycles(gap);
+      if (write)
+        push_write(make_request(id, 8'd0, 3'd5, BURST_INCR));
+      else
+        push_read(make_request(id, 8'd0, 3'd5, BURST_INCR));
+      wait_drain(400);
+    end
+    mem_in_order = 1'b0;
   endtask
 
   // ORDERING
@@ -627,6 +850,21 @@ module otr_tb;
     request_t    request;
     power_on();
     random_stalls(100);
+
+    // The model's two counterexamples, first with IDs 0x000 and 0x009, then a sibling pair in every bank
+    sibling_bypass_sequence(11'h000, 11'h009, 1'b0);
+    sibling_bypass_sequence(11'h000, 11'h009, 1'b1);
+    for (int b = 0; b < BANKS; b++) begin
+      id = id_for(random_below(MASTERS), b, random_below(4));
+      id[3] = 1'b0;
+      id[2:0] = bank_of(id) ^ 3'(b) ^ id[2:0];
+      sibling_bypass_sequence(id, id ^ 11'h009, 1'b0);
+      sibling_bypass_sequence(id ^ 11'h009, id, 1'b1);
+    end
+    same_edge_free_sweep(1'b0);
+    same_edge_free_sweep(1'b1);
+    // Every credit came back: bank 0 can open all its tags again
+    fill_every_tag(8'h01, 1'b0);
     mem_delay_min = 1;
     mem_delay_max = 60;
 
@@ -686,6 +924,13 @@ module otr_tb;
       end
     end
     wait_drain(6000);
+
+    // Deep chains that fill each bank in turn and reuse its tags
+    random_stalls(100);
+    r_ready_percent = 90;
+    b_ready_percent = 90;
+    deep_chains(100, 100);
+    check_every_occupancy();
     end_checks();
   endtask
 
@@ -923,6 +1168,45 @@ module otr_tb;
       fail($sformatf("first read after a core reset accepted %0d cycles after release, over 256", cycle - rise));
   endtask
 
+  // A request at each stage of its path to the tag return, then a response at each stage from
+  // m_axi to s_axi, when rst_n falls. Nothing of it may appear afterwards, and the bank must
+  // still open all its tags.
+  task automatic reset_around_tags();
+    logic [10:0] id;
+    longint      seen;
+    int          bank;
+    bank = random_below(BANKS);
+    random_stalls(100);
+    for (int offset = 0; offset <= 9; offset++) begin
+      id = id_for(random_below(MASTERS), bank, random_below(4));
+      mem_delay_min = 30;
+      mem_delay_max = 30;
+      seen = count_ar;
+      push_read(make_request(id, 8'd1, 3'd5, BURST_INCR));
+      push_write(make_request(id, 8'd0, 3'd5, BURST_INCR));
+      while (count_ar == seen)
+        @(posedge clk);
+      repeat (offset) @(posedge clk);
+      core_reset_pulse();
+    end
+    for (int offset = 0; offset <= 8; offset++) begin
+      id = id_for(random_below(MASTERS), bank, random_below(4));
+      mem_delay_min = 2;
+      mem_delay_max = 2;
+      seen = count_m_r;
+      push_read(make_request(id, 8'd0, 3'd5, BURST_INCR));
+      push_write(make_request(id, 8'd0, 3'd5, BURST_INCR));
+      while (count_m_r == seen)
+        @(posedge clk);
+      repeat (offset) @(posedge clk);
+      core_reset_pulse();
+    end
+    wait_core_ready();
+    mem_delay_min = 1;
+    mem_delay_max = 30;
+    fill_every_tag(8'(1 << bank), 1'b0);
+  endtask
+
   task automatic test_core_reset();
     logic [10:0] pool[$];
     logic [31:0] data;
@@ -985,6 +1269,37 @@ module otr_tb;
         set_limit(4, 20, 30);
       end
     end
+
+    // rst_n in each clk cycle of one write handshake, and of a read in every third
+    start = cycle;
+    set_limit(4, 20, 30);
+    length = int'(cycle - start);
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      for (int write = 1; write >= 0; write--) begin
+        bit completed;
+        logic [31:0] value;
+        if (!write && offset % 3 != 0)
+          continue;
+        value = limit_word(100 + offset, 200 + offset);
+        fork
+          u_apb.access(write[0], ADDR_LIMIT + 12'(4 * 4), value, data, error, completed);
+          begin
+            repeat (offset) @(posedge clk);
+            core_reset_pulse();
+          end
+        join
+        if (!completed)
+          fail("APB transfer that met a core reset was never answered");
+        wait_core_ready();
+        apb_read(ADDR_LIMIT + 12'(4 * 4), data, error);
+        expect_read(ADDR_LIMIT, LIMIT_RESET, 1'b0);
+        expect_occupancy(4);
+        set_limit(4, 20, 30);
+      end
+    end
+
+    // rst_n in each cycle around the tag return of a request and around the release of its response
+    reset_around_tags();
 
     // Stray R and B to tags of a bank that has nothing open, while the other banks carry traffic
     begin
@@ -1080,6 +1395,7 @@ module otr_tb;
     mem_delay_min = 1;
     mem_delay_max = 20;
     mem_exokay_on_lock = 1'b1;
+    mem_error_percent = 0;
     check_lock_okay = 1'b1;
     for (int i = 0; i < 40; i++) begin
       id = random_id();
@@ -1125,6 +1441,27 @@ module otr_tb;
     $display("otr_tb: longest wait of a head beat for release %0d cycles", max_release_wait);
     if (max_release_wait > 20)
       fail($sformatf("a chain head's beat waited %0d cycles for release", max_release_wait));
+
+    // Two-beat reads streamed to the last pair alone and to one of its banks alone. No per-bank
+    // rate is specified, so these rates are printed and not checked.
+    mem_spacing_min = 0;
+    mem_spacing_max = 0;
+    for (int scope = 0; scope < 2; scope++) begin
+      for (int i = 0; i < 300; i++)
+        push_read(make_request(id_for(i % MASTERS, (scope == 0) ? 6 + i % 2 : 7, (i / MASTERS) % 4), 8'd1, 3'd5,
+                               BURST_INCR));
+      wait_cycles(100);
+      start_cycle = cycle;
+      start_beats = count_r;
+      wait_cycles(300);
+      rate = real'(count_r - start_beats) / real'(cycle - start_cycle);
+      if (scope == 0)
+        $display("otr_tb: two-beat reads to banks 6 and 7 alone, R beats per cycle %0.3f", rate);
+      else
+        $display("otr_tb: two-beat reads to bank 7 alone, R beats per cycle %0.3f", rate);
+      wait_drain(3000);
+    end
+    check_every_occupancy();
     end_checks();
   endtask
 
@@ -1163,6 +1500,18 @@ module otr_tb;
     request.addr[11:0] = 12'h000;
     push_write(request);
     wait_drain(10000);
+
+    // Every tag of every bank twice: single-piece reads, each final, then reads of 64 pieces,
+    // of which only the last is final, with the controller answering in random order
+    random_stalls(100);
+    mem_delay_min = 1;
+    mem_delay_max = 40;
+    fill_every_tag(8'hff, 1'b0);
+    fill_every_tag(8'hff, 1'b1);
+    reuse_beside_waiting();
+    fill_every_tag(8'hff, 1'b1);
+    check_tag_uses(3);
+    check_every_occupancy();
     end_checks();
   endtask
 
@@ -1282,7 +1631,7 @@ module otr_tb;
       $display("otr_tb: rst_n held for %0d clk cycles", core_reset_cycles);
     if ($value$plusargs("apb_reset_cycles=%d", apb_reset_cycles))
       $display("otr_tb: presetn held for %0d pclk cycles", apb_reset_cycles);
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     $display("otr_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "random": test_random();

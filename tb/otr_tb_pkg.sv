@@ -267,8 +267,10 @@ package otr_tb_pkg;
   int mem_delay_max = 30;
   int mem_spacing_min = 0;
   int mem_spacing_max = 0;
-  int mem_error_percent = 0;
+  int mem_error_percent = 50;           // SLVERR or DECERR per beat and per B
   bit mem_in_order = 1'b0;
+  bit mem_newest_first = 1'b0;
+  int mem_withheld_tag = -1;            // tag number held back in every bank, -1 for none
   bit mem_hold_reads = 1'b0;
   bit mem_hold_writes = 1'b0;
   int mem_read_release = 0;
@@ -303,6 +305,8 @@ package otr_tb_pkg;
   int max_read_tags_open = 0;
   int max_write_tags_open = 0;
   bit check_lock_okay = 1'b0;
+  int read_tag_uses[BANKS * TAGS];       // tags issued at m_axi since the start, by bank and tag
+  int write_tag_uses[BANKS * TAGS];
 
   // Latency records, per bank
   bit latency_enable = 1'b0;
