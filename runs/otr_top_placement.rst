@@ -118,3 +118,143 @@ What is left
 - The global-route overflow above, and the placed WNS, which is still short of -45 ps.
 - Nothing was routed in detail, and the flat timing with the bank's own parasitics was
   not run.
+
+Response path regions
+=====================
+
+The response path is now placed by the floorplan. Each pair's return, response, request and
+tag taps (``u_response_path.g_pair[p].*`` and ``gen_pair[p].*``) share one inclusive region at
+the pair's latitude in the spine. The response arbiter joins the upstream port in the north-end
+region, and the request merge and the ``m_axi`` return registers form a south-end region. Every
+region spans the spine between the bank keep-outs (77.7 um). Its height comes from its members'
+cell area at a utilization of 45% (``OTR_REGION_UTILIZATION``), which stays below the placement
+density of 0.5 that the placer applies to each region on its own. The north end counts the quota
+SRAM as well. Pair 0 and pair 3 give way to the two ends where they would overlap.
+
+Only registers and clock gates keep their module's name after synthesis. A gate therefore joins
+a group by connectivity, when every register it is fed by or feeds belongs to that group (ports
+and bank pins count for none).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - y (um)
+     - cells (registers)
+     - cell area (um2)
+   * - north_end
+     - 344.86 to 393.46
+     - 6,154 (3,564)
+     - 1,557.5
+   * - pair_0
+     - 307.33 to 344.86
+     - 5,038 (2,944)
+     - 1,311.0
+   * - pair_1
+     - 233.83 to 271.37
+     - 5,037 (2,944)
+     - 1,310.9
+   * - pair_2
+     - 135.34 to 172.87
+     - 5,041 (2,944)
+     - 1,311.4
+   * - pair_3
+     - 50.78 to 88.31
+     - 5,037 (2,944)
+     - 1,311.2
+   * - south_end
+     - 13.25 to 50.78
+     - 5,084 (3,038)
+     - 1,311.8
+
+Before
+------
+
+The placed top missed by 62.9 ps (TNS -945 ps). Pair 0's response tap was spread over
+x 40 to 222 um and y 133 to 403 um, because its ``out_data`` registers were drawn north
+towards the arbiter. The select tree from the input buffers' ``empty_flag`` then ended in
+three long wires::
+
+     1   16.2  105.8   64.4  709.2 ^ rebuffer11220/Y (BUFx2_ASAP7_75t_L)
+     1   10.5   72.0   86.0  795.1 ^ rebuffer16647/Y (BUFx2_ASAP7_75t_L)
+     1   12.9   85.5   72.5  867.7 ^ rebuffer18155/Y (BUFx2_ASAP7_75t_L)
+                             -62.9   slack (VIOLATED)
+
+Next came ``s_axi_rready`` into the arbiter's input buffers (-45.6 ps), with the arbiter at
+y 72 to 268 um, the CPU northbound stage bit 399 (-30.8 ps) and the front end's
+``change_read_held`` (-23.3 ps).
+
+Runs
+----
+
+1. Regions alone: -199.3 ps, TNS -18,964 ps. The placement's own repair ended at -32.5 ps,
+   but legalization then moved cells by up to 238.9 um. Repair puts a new buffer into the
+   group of the cells around it, so legalization pulled the buffers of the pair-to-arbiter
+   wires back into the pair's region. ``rebuffer5809`` stood at y = 88 um beside pair 3's
+   ``out_data`` register and drove the 308 um to the arbiter alone::
+
+        2   54.6  225.9  198.6  544.6 ^ rebuffer5809/Y (BUFx3_ASAP7_75t_R)
+        1    0.8   40.1  411.8  956.3 ^ _064217_/Y (OA332x1_ASAP7_75t_R)
+                               -199.3   slack (VIOLATED)
+
+2. Repair's cells taken out of the groups before detailed placement (``post_resize.tcl``):
+   -53.2 ps, TNS -334 ps, with legalization moving cells by up to 66.4 um.
+3. A second setup repair after detailed placement, followed by another detailed placement and
+   mirroring pass (``post_detail_place.tcl``): -34.5 ps, TNS -188 ps. The second repair took
+   back every step it tried, so the 19 ps came from the second legalization and mirroring
+   pass. We have not looked into why.
+
+After
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after (run 3)
+   * - placed WNS / TNS, slow (ps)
+     - -62.9 / -945
+     - -34.5 / -188
+   * - failing endpoints
+     - not counted
+     - 15 (2 response path, 13 CPU northbound)
+   * - hold, slow / fast (ps)
+     - 20.7 / 5.2
+     - 20.5 / 4.1
+   * - pair 0 response tap (um)
+     - x 40 to 222, y 133 to 403
+     - x 94 to 171, y 307 to 345
+   * - worst from ``s_axi_rready`` (ps)
+     - -45.6
+     - +93.2
+   * - worst into pair 0 ``out_data`` (ps)
+     - -62.9
+     - +115.7
+   * - worst from pair 3 ``out_data`` to the arbiter (ps)
+     - not a worst path
+     - +60.0
+   * - worst into ``change_*_held`` (ps)
+     - -23.3
+     - +1.7
+   * - cells, cell and tap area (um2)
+     - 70,616, 13,195
+     - 71,869, 13,269
+
+``scripts/check_floorplan.py`` passes on the new placement.
+
+What is left
+------------
+
+- The credit from the arbiter back to pair 3's response tap, ``u_arbiter.u_r_merge.in_credit[3]``
+  to ``g_input[0].u_buffer.read_pointer[0]`` and ``[1]`` (-34.5 and -15.0 ps). The credit
+  crosses the spine (about 300 um, four BUFx3, 218 ps) and then passes six levels of the
+  tap's read logic, whose gates drive 14 to 16 fF at up to 166 ps of slew. Both ends sit where
+  the plan puts them, so the remaining fix lies in that logic's sizing or in the RTL (a register
+  on the credit at the tap, if the 4-entry credit loop allows one more cycle).
+- CPU northbound bits 378 to 399 (-30.8 to -0.6 ps), unchanged by this work: the east end of
+  the bus, where the repeater drives 54 fF into the north flop at 692 ps of slew.
+- The front end has no region and still spreads over the whole spine (y 9 to 405 um). The
+  plan puts it at the north end, but at 45% the pair 0 band has no room for it beside the
+  arbiter, the upstream port and pair 0's taps.
+- Global route, congestion inside the regions, the clock tree and hold after it were not run.

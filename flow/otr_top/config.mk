@@ -55,6 +55,9 @@ export OTR_CPU_PIN_ORDER = $(OTR_ROOT)/build/otr_top/cpu_pin_order.csv
 export MACRO_PLACEMENT_TCL = $(OTR_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+# The response path's regions are sized from their members' area at this utilization, below the placement
+# density, to leave room for repair buffers and for the cells that share them.
+export OTR_REGION_UTILIZATION = 0.45
 export TAPCELL_TCL = $(OTR_FLOW)/tapcell.tcl
 
 # POWER GRID
@@ -82,6 +85,7 @@ export SCAN_SYNC_FIRST = *u_sync_*.stage*
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(OTR_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(OTR_FLOW)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(OTR_FLOW)/post_detail_place.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
