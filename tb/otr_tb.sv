@@ -1442,23 +1442,38 @@ module otr_tb;
     if (max_release_wait > 20)
       fail($sformatf("a chain head's beat waited %0d cycles for release", max_release_wait));
 
-    // Two-beat reads streamed to the last pair alone and to one of its banks alone. No per-bank
-    // rate is specified, so these rates are printed and not checked.
+    // Two-beat reads streamed to the last pair alone and then to one of its banks alone must keep R at
+    // one beat per cycle. Of the 600 beats of each, the first 100 and the last 200 are left out of the
+    // window, so start-up and drain fall outside it.
     mem_spacing_min = 0;
     mem_spacing_max = 0;
     for (int scope = 0; scope < 2; scope++) begin
+      string scope_name;
+      bit    ready_low;
+      scope_name = (scope == 0) ? "banks 6 and 7 alone" : "bank 7 alone";
       for (int i = 0; i < 300; i++)
         push_read(make_request(id_for(i % MASTERS, (scope == 0) ? 6 + i % 2 : 7, (i / MASTERS) % 4), 8'd1, 3'd5,
                                BURST_INCR));
-      wait_cycles(100);
       start_cycle = cycle;
       start_beats = count_r;
-      wait_cycles(300);
+      while (count_r - start_beats < 100 && cycle - start_cycle < 1000)
+        @(posedge clk);
+
+      start_cycle = cycle;
+      start_beats = count_r;
+      ready_low = 1'b0;
+      while (count_r - start_beats < 300 && cycle - start_cycle < 1000) begin
+        @(posedge clk);
+        if (!s_axi_rready)
+          ready_low = 1'b1;
+      end
       rate = real'(count_r - start_beats) / real'(cycle - start_cycle);
-      if (scope == 0)
-        $display("otr_tb: two-beat reads to banks 6 and 7 alone, R beats per cycle %0.3f", rate);
-      else
-        $display("otr_tb: two-beat reads to bank 7 alone, R beats per cycle %0.3f", rate);
+      $display("otr_tb: two-beat reads to %s, R beats per cycle %0.3f (%0d beats in %0d cycles)", scope_name, rate,
+               count_r - start_beats, cycle - start_cycle);
+      if (ready_low)
+        fail($sformatf("s_axi_rready dropped during the rate window of %s", scope_name));
+      if (count_r - start_beats < 300 || rate < 0.98)
+        fail($sformatf("two-beat reads to %s released %0.3f R beats per cycle, below 0.98", scope_name, rate));
       wait_drain(3000);
     end
     check_every_occupancy();
