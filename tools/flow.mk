@@ -6,14 +6,15 @@
 #   make -f tools/flow.mk LEVEL=otr_bank placed     timing report, DEF and picture of the placed level
 #   make -f tools/flow.mk LEVEL=otr_bank abstract   LEF and per-corner Liberty in build/LEVEL/views
 #   make -f tools/flow.mk LEVEL=otr_bank early      signoff run --early on the placed DEF
-#   make -f tools/flow.mk LEVEL=otr_bank cts|grt|route|finish
+#   make -f tools/flow.mk LEVEL=otr_bank cts|grt|route
+#   make -f tools/flow.mk LEVEL=otr_bank finish     GDS and the final files in build/LEVEL/final.*
 #   make -f tools/flow.mk LEVEL=otr_bank orfs-clean_place    any target of the flow's own Makefile
 #
 # Each stage keeps its database in build/LEVEL/orfs/results/asap7/LEVEL/base, so a
 # later stage starts from the last one that is up to date.
 
 LEVEL ?= otr_bank
-NUM_CORES ?= 6
+NUM_CORES ?= 5
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD := $(ROOT)/build/$(LEVEL)
@@ -114,12 +115,44 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SDC_FILE)
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 
-.PHONY: floorplan place cts grt route finish
-floorplan place cts grt route finish: $(RESULTS)/1_2_yosys.v
+.PHONY: floorplan place cts grt route
+floorplan place cts grt route: $(RESULTS)/1_2_yosys.v
 	$(ORFS) $@
 
 $(RESULTS)/%.odb: $(RESULTS)/1_2_yosys.v
 	$(ORFS) $@
+
+# MACRO VIEWS FOR SIGN-OFF
+# Run-time copies, without internal power, of the Liberty files that the level's
+# settings name in SIGNOFF_POWERLESS_LIBS, for sign-off to read in their place.
+SIGNOFF_LIB_DIR := $(BUILD)/signoff_libs
+SIGNOFF_LIBS := $(addprefix $(SIGNOFF_LIB_DIR)/,$(notdir $(SIGNOFF_POWERLESS_LIBS)))
+
+.PHONY: signoff-libs
+signoff-libs: $(SIGNOFF_LIBS)
+
+$(SIGNOFF_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib $(ROOT)/flow/common/liberty_without_power.py
+	mkdir -p $(SIGNOFF_LIB_DIR)
+	python3 $(ROOT)/flow/common/liberty_without_power.py $< $@
+
+# FINAL LEVEL
+# The routed level as sign-off and the level above read it: database, DEF (OpenROAD
+# cannot read laypnr's database), GDS, netlist and parasitics, under build/LEVEL/final.*.
+FINAL_FILES := odb def gds v spef
+
+.PHONY: finish
+finish: $(RESULTS)/1_2_yosys.v $(SIGNOFF_LIBS)
+	$(ORFS) finish
+	$(foreach ext,$(FINAL_FILES),cp $(RESULTS)/6_final.$(ext) $(BUILD)/final.$(ext) && ) true
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) $(BUILD)/final.png
+
+$(RESULTS)/6_final.odb: $(RESULTS)/1_2_yosys.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) finish
+
+$(BUILD)/final.png: $(BUILD)/final.def $(ROOT)/flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl \
+	  RUN_LOG_NAME_STEM=6_picture OPENROAD_EXE=$(PICTURE_EXE) \
+	  PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_PIXELS=360
 
 # Any other target of the flow, such as orfs-clean_place or orfs-gui_place.
 orfs-%:
@@ -144,7 +177,8 @@ $(BUILD)/placed.png: $(PLACED_DEF) $(ROOT)/flow/common/save_image.tcl
 
 # ABSTRACT
 # LEF and one Liberty a corner, each corner in a session of its own, from the
-# latest stage named by VIEW_STAGE (the placed level until the later stages run).
+# stage named by VIEW_STAGE: the placed level unless the level's settings name a
+# later one (6_final, read with its extracted parasitics).
 # The views are named by the sign-off corners: slow SS, typical TT, fast FF.
 VIEW_STAGE ?= 3_place
 VIEW_DIR := $(BUILD)/views
@@ -163,4 +197,5 @@ early: $(PLACED_DEF)
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/orfs $(SYNTH_NETLIST) $(SYNTH_REPORTS) $(PLACED_DEF) $(BUILD)/placed.png $(VIEW_DIR)
+	rm -rf $(BUILD)/orfs $(SYNTH_NETLIST) $(SYNTH_REPORTS) $(PLACED_DEF) $(BUILD)/placed.png $(VIEW_DIR) \
+	  $(addprefix $(BUILD)/final.,$(FINAL_FILES) png) $(SIGNOFF_LIB_DIR)
