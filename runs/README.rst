@@ -44,3 +44,66 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - 50 (M3 23, M5 9, M6 4, M7 13, M4 1)
      - not routed
      - 13,269
+   * - otr_top
+     - response path regions: a region for each pair's taps at its latitude, arbiter at the north end, merge at the south end
+     - placed
+     - -34.5
+     - -188
+     - 4.1
+     - not run
+     - not routed
+     - 13,269
+   * - otr_bank
+     - placement as handed over (``otr_bank_route.rst`` starts from it)
+     - placed
+     - +68.8
+     - 0
+     - -1.3 (ideal clock)
+     - not run
+     - not routed
+     - 2,973
+   * - otr_bank
+     - first tree and route, macros on the raw row (``otr_bank_route.rst``)
+     - detailed route
+     - +30.8 (global route)
+     - 0
+     - met
+     - 45
+     - 1068
+     - 3,150
+   * - otr_bank
+     - macros off the M5 tracks, first whole sign-off (``otr_bank_route.rst``, ``otr_bank_ir.rst``)
+     - GDS, sign-off
+     - +17.3 (sign-off +25.8)
+     - 0
+     - +11.9 (sign-off +12.2)
+     - 33 (M3 13, M5 17, M6 9)
+     - 0
+     - 3,092
+   * - otr_bank
+     - wider data channels, register files clocked 10 ps early (``otr_bank_channels.rst``)
+     - global route
+     - +15.0
+     - 0
+     - met
+     - 3
+     - 3
+     - not measured
+   * - otr_bank
+     - M6 straps 0.864 um, second whole sign-off (``otr_bank_ir.rst``)
+     - GDS, sign-off
+     - +21.6 (sign-off +31.0)
+     - 0
+     - +14.0 (sign-off)
+     - 14 (M6)
+     - 0, deck 28 (M6.W.2)
+     - 3,060
+   * - otr_bank
+     - M6 straps 0.544 um, third whole sign-off (``otr_bank_signoff.rst``)
+     - GDS, sign-off
+     - +23.3 (sign-off +29.8)
+     - 0
+     - +14.2 (sign-off +11.0)
+     - 18 (M3, M5 at the foot of the east data file)
+     - 0
+     - 3,034

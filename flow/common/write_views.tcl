@@ -18,7 +18,10 @@ close $source
 close $views_sdc
 load_design $stage.odb ${stage}_views.sdc
 
-if {[regexp {^[3-9]} $stage]} {
+# The final stage is read with the parasitics extracted from its routing.
+if {$stage eq "6_final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {[regexp {^[3-9]} $stage]} {
   estimate_parasitics -placement
 }
 if {[regexp {^[4-9]} $stage]} {

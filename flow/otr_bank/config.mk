@@ -27,13 +27,20 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGISTER_FILE_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(REGISTER_FILE_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
+# The register files' Liberty gives each file about 6 mW of clock energy at this
+# clock, against the specification's estimates of 1.5 mW and 1.0 mW, which
+# sign-off adds per file. Sign-off reads copies without the internal power.
+export SIGNOFF_POWERLESS_LIBS = $(REGISTER_FILE_LIBS)
+
 # FLOORPLAN
 # The core is sized in the floorplan hook from the netlist's area.
 export CORE_TARGET_UTILIZATION = 62
 export BANK_DIE_MARGIN = 0.54
 export BANK_WEST_MARGIN = 0.54
 export BANK_EAST_MARGIN = 3.24
-export BANK_PAIR_CHANNEL = 4.32
+# Pin channel of each macro pair, west to east. The data pairs' channels carry
+# the read data of two macros down to the output registers and are wider.
+export BANK_PAIR_CHANNELS = 4.32 4.32 6.48 6.48
 export BANK_PAIR_GAP = 0.864
 export PLACE_SITE = asap7sc7p5t
 export MIN_ROUTING_LAYER = M2
@@ -63,8 +70,30 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/post_global_place.tcl
 
 # CLOCK TREE
+# One tree of BUFx12f from the clk pin, whose wires the builder estimates on M5.
+# The skew bound keeps the registers on port paths within the port-skew window
+# (30 ps of the mean); left free, the builder spends skew on timing.
+export PRE_CTS_TCL = $(BANK_DIR)/pre_cts.tcl
+# The slew aim of 50 ps at the slow corner leaves the typical corner well under
+# the kit's 60 ps. Clock nets route on M4 to M6, whose resistance per length is
+# close to M5's.
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 -max_slew 50
+export MIN_CLK_ROUTING_LAYER = M4
+
+# The register files' inputs ask about 50 ps of hold at every corner, so their
+# clock is aimed a little ahead of the flops' (ps).
+export BANK_MACRO_CLOCK_LEAD = 10
+
 # The port budgets follow the built tree, so the SDC is read again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_DIR)/post_cts.tcl
 export BANK_SDC = $(SDC_FILE)
+
+# Hold is repaired at the slow and the fast corner with 15 ps in hand, because
+# flat timing across both levels reads hold inside a block a few ps worse.
 export HOLD_SLACK_MARGIN = 15
+
+# FINISH
+# The top places the routed bank, so its abstract and timing views come from the
+# final database and its extracted parasitics.
+export VIEW_STAGE = 6_final

@@ -43,11 +43,13 @@ if {[llength $macro_widths] != 8} {
 # OUTLINE
 # Row pitch 0.27 um and site 0.054 um. From west to east: margin, then per pair
 # a mirrored macro, the pin channel and an upright macro, with a gap between the
-# backs of neighbouring pairs, and a wider margin at the pin edge.
+# backs of neighbouring pairs, and a wider margin at the pin edge. Each macro may
+# move east by up to one M5 pitch (48 nm) to keep its pins off the tracks.
 set site 0.054
 set row 0.27
-set row_width [expr {[tcl::mathop::+ {*}$macro_widths] + 4 * $::env(BANK_PAIR_CHANNEL) \
-  + 3 * $::env(BANK_PAIR_GAP) + $::env(BANK_WEST_MARGIN) + $::env(BANK_EAST_MARGIN)}]
+set track_allowance [expr {[llength $macro_widths] * 0.048}]
+set row_width [expr {[tcl::mathop::+ {*}$macro_widths] + [tcl::mathop::+ {*}$::env(BANK_PAIR_CHANNELS)] \
+  + 3 * $::env(BANK_PAIR_GAP) + $::env(BANK_WEST_MARGIN) + $::env(BANK_EAST_MARGIN) + $track_allowance}]
 set core_width [expr {ceil($row_width / $site - 1e-6) * $site}]
 
 set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]

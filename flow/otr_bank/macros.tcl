@@ -31,6 +31,20 @@ if {[llength $macros] != [llength $row_entries]} {
   error "macros.tcl: [llength $macros] macros for [llength $row_entries] places"
 }
 
+# M5 TRACKS
+# The 128x64 files' supply bars on M4 end 48 nm inside the pin edge. Where an M5
+# track crosses a pin, the router drops the pin's via onto it, and the via's M4
+# cover then comes too near a bar end. Each macro moves east until the M5 track
+# nearest its pin edge lies 12 nm outside the macro, between the pin and the
+# next track inward.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set track_gap 12
+
+proc off_track_shift {edge origin step} {
+  expr {($step - ($edge - $origin) % $step) % $step}
+}
+
 # PLACEMENT
 # The bottom edge goes onto the 48 nm grid of the M4 tracks, so that the pins of
 # both orientations sit on tracks.
@@ -57,13 +71,20 @@ foreach entry $row_entries {
   set height [expr {double([$master getHeight]) / $dbu}]
   set y [expr {floor(($core_top - $height) / 0.048) * 0.048}]
   set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]
+  set left [expr {round($x * $dbu)}]
+  if {$orientation eq "MY"} {
+    set pin_edge [expr {$left + [$master getWidth] + $track_gap}]
+  } else {
+    set pin_edge [expr {$left - $track_gap}]
+  }
+  set x [expr {double($left + [off_track_shift $pin_edge $m5_origin $m5_step]) / $dbu}]
   place_macro -macro_name [$chosen getName] -location [list $x $y] -orientation $orientation -exact
   $chosen setPlacementStatus FIRM
   puts [format "Macro %-45s %-18s %s at (%.3f, %.3f)" [$chosen getName] $master_name $orientation $x $y]
 
   if {$slot % 2 == 0} {
     set channel_left [expr {$x + $width}]
-    set x [expr {$x + $width + $::env(BANK_PAIR_CHANNEL)}]
+    set x [expr {$x + $width + [lindex $::env(BANK_PAIR_CHANNELS) [expr {$slot / 2}]]}]
   } else {
     # Standard cells stay out of the pin channel during global placement, but
     # hold and repair buffers may be legalized into it.
