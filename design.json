@@ -92,6 +92,7 @@
   "spec": "doc/spec.rst",
   "model": "tb/otr_reference_model.sv",
   "macros": [
+    "otr_bank",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],
