@@ -13,6 +13,7 @@ module otr_front_end #(
   input  logic             ar_valid,
   output logic             ar_take,
   input  logic [10:0]      ar_id,
+  input  logic [2:0]       ar_bank,      // hashed from ar_id by the upstream port
   input  logic [39:0]      ar_addr,
   input  logic [7:0]       ar_len,
   input  logic [2:0]       ar_size,
@@ -23,6 +24,7 @@ module otr_front_end #(
   input  logic             aw_valid,
   output logic             aw_take,
   input  logic [10:0]      aw_id,
+  input  logic [2:0]       aw_bank,      // hashed from aw_id by the upstream port
   input  logic [39:0]      aw_addr,
   input  logic [7:0]       aw_len,
   input  logic [2:0]       aw_size,
@@ -89,20 +91,9 @@ module otr_front_end #(
   localparam logic [1:0] BURST_INCR = 2'b01;
   localparam logic [1:0] BURST_WRAP = 2'b10;
 
-  // ID HASH
-  function automatic logic [2:0] bank_of(input logic [8:0] id);
-    logic [2:0] hash;
-    hash = id[2:0] ^ id[5:3] ^ id[8:6];
-    return 3'(32'(hash) % BANKS);
-  endfunction
-
-  logic [2:0]  ar_bank;
-  logic [2:0]  aw_bank;
   logic [5:0]  ar_master;
   logic [5:0]  aw_master;
 
-  assign ar_bank = bank_of(ar_id[8:0]);
-  assign aw_bank = bank_of(aw_id[8:0]);
   assign ar_master = ar_id[10:5];
   assign aw_master = aw_id[10:5];
 

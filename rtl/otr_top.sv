@@ -190,6 +190,7 @@ module otr_top #(
   logic         up_ar_valid;
   logic         up_ar_take;
   logic [10:0]  up_ar_id;
+  logic [2:0]   up_ar_bank;
   logic [39:0]  up_ar_addr;
   logic [7:0]   up_ar_len;
   logic [2:0]   up_ar_size;
@@ -200,6 +201,7 @@ module otr_top #(
   logic         up_aw_valid;
   logic         up_aw_take;
   logic [10:0]  up_aw_id;
+  logic [2:0]   up_aw_bank;
   logic [39:0]  up_aw_addr;
   logic [7:0]   up_aw_len;
   logic [2:0]   up_aw_size;
@@ -213,7 +215,9 @@ module otr_top #(
   logic [31:0]  up_w_strb;
   logic         up_w_last;
 
-  otr_upstream_port u_upstream_port (
+  otr_upstream_port #(
+    .BANKS (BANKS)
+  ) u_upstream_port (
     .clk           (clk),
     .rst_n         (north_rst_n),
     .port_rst_n    (core_rst_n),
@@ -247,6 +251,7 @@ module otr_top #(
     .aw_valid      (up_aw_valid),
     .aw_take       (up_aw_take),
     .aw_id         (up_aw_id),
+    .aw_bank       (up_aw_bank),
     .aw_addr       (up_aw_addr),
     .aw_len        (up_aw_len),
     .aw_size       (up_aw_size),
@@ -262,6 +267,7 @@ module otr_top #(
     .ar_valid      (up_ar_valid),
     .ar_take       (up_ar_take),
     .ar_id         (up_ar_id),
+    .ar_bank       (up_ar_bank),
     .ar_addr       (up_ar_addr),
     .ar_len        (up_ar_len),
     .ar_size       (up_ar_size),
@@ -326,6 +332,7 @@ module otr_top #(
     .ar_valid          (up_ar_valid),
     .ar_take           (up_ar_take),
     .ar_id             (up_ar_id),
+    .ar_bank           (up_ar_bank),
     .ar_addr           (up_ar_addr),
     .ar_len            (up_ar_len),
     .ar_size           (up_ar_size),
@@ -336,6 +343,7 @@ module otr_top #(
     .aw_valid          (up_aw_valid),
     .aw_take           (up_aw_take),
     .aw_id             (up_aw_id),
+    .aw_bank           (up_aw_bank),
     .aw_addr           (up_aw_addr),
     .aw_len            (up_aw_len),
     .aw_size           (up_aw_size),

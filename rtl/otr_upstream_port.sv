@@ -1,5 +1,7 @@
 // Upstream AXI input skid registers for AW, W and AR.
-module otr_upstream_port (
+module otr_upstream_port #(
+  parameter int BANKS = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,         // synchronizer output, masks the readies at once
@@ -41,6 +43,7 @@ module otr_upstream_port (
   output logic         aw_valid,
   input  logic         aw_take,
   output logic [10:0]  aw_id,
+  output logic [2:0]   aw_bank,
   output logic [39:0]  aw_addr,
   output logic [7:0]   aw_len,
   output logic [2:0]   aw_size,
@@ -56,6 +59,7 @@ module otr_upstream_port (
   output logic         ar_valid,
   input  logic         ar_take,
   output logic [10:0]  ar_id,
+  output logic [2:0]   ar_bank,
   output logic [39:0]  ar_addr,
   output logic [7:0]   ar_len,
   output logic [2:0]   ar_size,
@@ -65,7 +69,7 @@ module otr_upstream_port (
   output logic [3:0]   ar_qos
 );
 
-  localparam int AW_WIDTH = 11 + 40 + 8 + 3 + 2 + 4 + 3 + 4;
+  localparam int AW_WIDTH = 3 + 11 + 40 + 8 + 3 + 2 + 4 + 3 + 4;
   localparam int W_WIDTH = 256 + 32 + 1;
 
   logic                aw_room;
@@ -78,6 +82,15 @@ module otr_upstream_port (
   logic [AW_WIDTH-1:0] aw_word;
   logic [AW_WIDTH-1:0] ar_word;
   logic [W_WIDTH-1:0]  w_word;
+
+  // ID HASH
+  // The bank is hashed ahead of the skid register, so the dispatch decision
+  // starts from a registered bank number.
+  function automatic logic [2:0] bank_of(input logic [8:0] id);
+    logic [2:0] hash;
+    hash = id[2:0] ^ id[5:3] ^ id[8:6];
+    return 3'(32'(hash) % BANKS);
+  endfunction
 
   // HANDSHAKES
   assign s_axi_awready = aw_room && core_ready && port_rst_n;
@@ -105,13 +118,13 @@ module otr_upstream_port (
     .scan_en   (scan_en),
     .in_valid  (aw_fire),
     .in_ready  (aw_room),
-    .in_data   ({s_axi_awid, s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst, s_axi_awcache, s_axi_awprot, s_axi_awqos}),
+    .in_data   ({bank_of(s_axi_awid[8:0]), s_axi_awid, s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst, s_axi_awcache, s_axi_awprot, s_axi_awqos}),
     .out_valid (aw_valid),
     .out_ready (aw_take),
     .out_data  (aw_word)
   );
 
-  assign {aw_id, aw_addr, aw_len, aw_size, aw_burst, aw_cache, aw_prot, aw_qos} = aw_word;
+  assign {aw_bank, aw_id, aw_addr, aw_len, aw_size, aw_burst, aw_cache, aw_prot, aw_qos} = aw_word;
 
   // W SKID
   otr_skid_buffer #(
@@ -139,12 +152,12 @@ module otr_upstream_port (
     .scan_en   (scan_en),
     .in_valid  (ar_fire),
     .in_ready  (ar_room),
-    .in_data   ({s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst, s_axi_arcache, s_axi_arprot, s_axi_arqos}),
+    .in_data   ({bank_of(s_axi_arid[8:0]), s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst, s_axi_arcache, s_axi_arprot, s_axi_arqos}),
     .out_valid (ar_valid),
     .out_ready (ar_take),
     .out_data  (ar_word)
   );
 
-  assign {ar_id, ar_addr, ar_len, ar_size, ar_burst, ar_cache, ar_prot, ar_qos} = ar_word;
+  assign {ar_bank, ar_id, ar_addr, ar_len, ar_size, ar_burst, ar_cache, ar_prot, ar_qos} = ar_word;
 
 endmodule
