@@ -27,7 +27,10 @@ def run_bench(log_path):
     runs = [run for run in design["bench"]["plusargs"] if run.startswith("+test=latency")]
     if not runs:
         raise CannotRun("design.json has no +test=latency run")
-    sources = design["files"] + [f"sim/{macro}.sv" for macro in design["macros"]] + design["bench"]["files"]
+    # A hardened block runs as its RTL; only the register files need a model.
+    hardened = {os.path.basename(path)[:-3] for path in design["files"]}
+    models = [f"sim/{macro}.sv" for macro in design["macros"] if macro not in hardened]
+    sources = design["files"] + models + design["bench"]["files"]
     sources = [os.path.join(ROOT, path) for path in sources]
     library = [os.path.join(KIT_MODELS, "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
     for path in sources + library:

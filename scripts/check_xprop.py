@@ -48,7 +48,9 @@ def apply_mutation(case_path, sources):
 def file_lists(mutation):
     design = json.load(open(require(os.path.join(ROOT, "design.json"))))
     sources = [require(os.path.join(ROOT, path)) for path in design["files"]]
-    sources += [require(os.path.join(ROOT, "sim", f"{macro}.sv")) for macro in design["macros"]]
+    # A hardened block runs as its RTL; only the register files need a model.
+    hardened = {os.path.basename(path)[:-3] for path in design["files"]}
+    sources += [require(os.path.join(ROOT, "sim", f"{macro}.sv")) for macro in design["macros"] if macro not in hardened]
     expect = None
     if mutation:
         sources, expect = apply_mutation(mutation, sources)
