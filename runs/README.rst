@@ -107,3 +107,21 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - 18 (M3, M5 at the foot of the east data file)
      - 0
      - 3,034
+   * - otr_top
+     - clean rebuild on the routed bank's views (96.3 x 84.5 um)
+     - placed
+     - -93.0
+     - -1,961
+     - 3.4
+     - not run
+     - not routed
+     - 13,442
+   * - otr_top
+     - bank hashed ahead of the upstream skid registers
+     - placed
+     - -94.4
+     - -360
+     - -1.7
+     - not run
+     - not routed
+     - 13,426

@@ -258,3 +258,45 @@ What is left
   plan puts it at the north end, but at 45% the pair 0 band has no room for it beside the
   arbiter, the upstream port and pair 0's taps.
 - Global route, congestion inside the regions, the clock tree and hold after it were not run.
+
+Routed bank views
+-----------------
+
+The runs above read views of the placed bank (92.0 x 88.6 um). Once the bank was
+routed its outline became 96.3 x 84.5 um and its views gained the real clock
+insertion, and a clean rebuild from the committed files (``make layout``) placed the top
+at -93.0 ps, TNS -1,961 ps, with a new set of worst paths::
+
+    u_upstream_port.u_aw_skid.main_data[69] -> u_upstream_port.u_aw_skid.skid_valid   -93.0
+    gen_bank[1].gen_present.u_bank -> scan_out[8]                                     -87.5
+    u_upstream_port.u_aw_skid.main_data[69] -> u_front_end...u_aw_tags.count[3]       -77.5
+
+The first ran from the AW skid's ID bits through the bank hash, the credit select of
+that bank and the dispatch decision into the credit counters. The upstream port now
+hashes the bank ahead of its skid register and stores it with the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean rebuild
+     - bank hashed ahead of the skid
+   * - WNS, TNS (ps)
+     - -93.0, -1,961
+     - -94.4, -360
+   * - worst AW dispatch path (ps)
+     - -93.0
+     - not among the failing endpoints
+   * - worst bank scan output to ``scan_out`` (ps)
+     - -87.5
+     - -94.4
+   * - worst in the arbiter's R select (ps)
+     - not a worst path
+     - -65.7
+
+What is left: the bank chains' scan outputs from the north-east bank reach the west
+``scan_out`` pins through about 350 um of wire and four buffers (about 450 ps after the
+bank's own 319 ps clock-to-output), against the 40% scan budget that holds in ``func``
+too; and the arbiter's 4:1 R select from its buffers' empty flags, the pattern already
+fixed in the pair taps, whose output register sits far from the logic. Both are open.
+The top's placed setup is therefore -94.4 ps against the -45 ps aim.

@@ -18,12 +18,32 @@ the integration notes in `doc/integration.rst` and the review table in
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size
-at 909 ps; the bank is also routed. FIGURES_STATUS
+The design is **not signed off**. Both levels are synthesized and placed at full size at 909 ps, with
+`BANKS` = 8. The bank is routed to a DRC-clean GDS and its whole sign-off run is
+OPEN, with static IR drop and mutants pending. The top is placed, not yet through its
+clock tree or routing, and has had no whole sign-off run. Flat timing across both
+levels has not been run. The figures below come from the runs recorded in `runs/`;
+the bank's are from commit 627138a, the top's placement from commit 57f2267 (a clean
+rebuild on the routed bank's views), the testbench's from commit a49789c and the
+mutant figures from commit c061cc7.
 
 | target | limit | measured | run |
 |---|---|---|---|
-TARGET_TABLE
+| core clock, SS 0.63 V 100 C | 909 ps | bank routed: setup +29.8 ps, hold +11.0 ps (sign-off, worst corner, est.); top placed: setup -94.4 ps, TNS -360 ps with ideal clocks (est.), open | `runs/otr_bank_signoff.rst`, `runs/otr_top_placement.rst` |
+| hold at FF | >= 0 | bank +12.7 ps (est.); top not routed | `runs/otr_bank_signoff.rst` |
+| sustained rate, AR / AW / R / W | >= 0.98 per cycle | 1.000 / 1.000 / 0.999 / 1.000 | `+test=workload` |
+| one bank or pair alone, R | >= 0.98 per cycle | 1.000 | `+test=spaced` |
+| request latency, any bank | <= 7 cycles | 6 in every bank | `+test=latency` |
+| release latency, any bank | <= 7 cycles | 6 in every bank | `+test=latency` |
+| SLVT share | <= 25% | 0% at both levels | `scripts/check_slvt.py` on the placed levels |
+| bank starting utilization | 62% | 61.9% at the floorplan | `runs/otr_bank_route.rst` |
+| channels between banks | <= 10 um | 8.0 um, 9.9 um at the centre | `scripts/check_floorplan.py` |
+| bank clock-pin slew at TT | <= 60 ps | 34.2 ps | `runs/otr_bank_signoff.rst` |
+| static IR drop, bank share | <= 1.0% | 1.12% VDD, 1.11% VSS (est.), open | `runs/otr_bank_ir.rst` |
+| static IR drop, top share | <= 2.0% | not run | |
+| size | about 275,000 cells | about 245,700 placed (8 x 22,019 + 69,538) | `runs/cell_counts.rst` |
+| mutants caught (top bench) | 85% of 30, 70% of 20 | passes (at most 3 survivors in each draw) | `signoff run --only mutants` |
+| coverage of lines and branches | 90% | passes | `signoff run --only coverage` |
 
 Figures marked (est.) rest on the abstract SRAM models, whose timing view is typical
 only, and are estimates.
@@ -37,7 +57,8 @@ The test command, which CI runs, is
     make test
 
 It runs the sign-off command's lock, design and bench checks at both levels and the
-mutant check at the top, lays out both levels at full size as far as the flow reaches,
+mutant check at the top, takes the bank through routing to its GDS and views and the
+top through placement,
 runs the early sign-off on each placed level, the floorplan rules and the project's own
 checks (four-state run, scan shift, SLVT share, latency per bank). Other targets:
 
