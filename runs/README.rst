@@ -125,3 +125,12 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - not run
      - not routed
      - 13,426
+   * - otr_top
+     - regions removed before legalization, LVT BUFx6f bank scan junctions
+     - placed
+     - +13.0
+     - 0
+     - -0.4
+     - not run
+     - not routed
+     - 13,430

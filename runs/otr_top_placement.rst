@@ -300,3 +300,93 @@ bank's own 319 ps clock-to-output), against the 40% scan budget that holds in ``
 too; and the arbiter's 4:1 R select from its buffers' empty flags, the pattern already
 fixed in the pair taps, whose output register sits far from the logic. Both are open.
 The top's placed setup is therefore -94.4 ps against the -45 ps aim.
+
+Regions as fences
+=================
+
+Both open paths of the last section had one cause. The detailed placer keeps every cell that
+is not in a group out of that group's region, so the inclusive regions of the spine acted as
+fences for all other cells. ``post_resize.tcl`` had taken the repair buffers out of their
+groups, and legalization then packed them into the free rows just outside the regions. In the
+spine the rows at y = 288 to 290 um (below pair 0) and 377 to 380 um (above the north end) held
+about 250 cells each, against about 35 in a row inside a region.
+
+- Bank 1's ``scan_out[6]`` left the bank at y = 335 um, ran north to a buffer at y = 377 um,
+  south to one at y = 278 um and only then to the junction buffer at y = 194 um. That is about
+  450 um of wire for a route of 275 um::
+
+      1   11.2   95.3  319.0  166.1 ^ gen_bank[1].gen_present.u_bank/scan_out[6] (otr_bank)
+      1   17.9   81.1  122.5  365.2 ^ load_slew19122/Y (BUFx3_ASAP7_75t_L)       (100, 377 um)
+      1   27.3  116.1  109.6  558.6 ^ ..._scan_out_6__junction/Y (BUFx4_ASAP7_75t_R)
+                                                           -94.4   slack (VIOLATED)
+
+- The arbiter's select from ``g_input[0].u_buffer.empty_flag`` at y = 375 um went through
+  ``rebuffer17910`` and ``rebuffer18453`` at y = 290 um and back to the 4:1 gates and
+  ``out_data`` at y = 330 to 379 um, two trips of 90 um on small buffers (-65.7 ps).
+
+The arbiter, its output register and the select were already where the plan puts them, between
+pair 0's taps and the ``s_axi`` pins, and the bank scan pins stay on the west edge in the centre
+channel, as ``scripts/check_floorplan.py`` requires. We changed two things:
+
+- ``post_resize.tcl`` removes every group and region before the setup repair. Global placement
+  has already put each group's members in its region, so legalization only moves cells locally.
+- The junction buffers in ``tapcell.tcl`` are now BUFx6f in LVT instead of BUFx4 in RVT. Each
+  drives about 97 um of wire and the pin's 10 fF alone.
+
+Run
+---
+
+One run, with the floorplan stages cleaned and the routed bank's views::
+
+    make -f tools/flow.mk LEVEL=otr_top orfs-clean_floorplan
+    make -f tools/flow.mk LEVEL=otr_top NUM_CORES=4 \
+        OTR_BANK_VIEWS=/work/main/build/otr_top_scratch/bank_routed/views \
+        synth floorplan place placed
+
+No endpoint fails now. Legalization moved cells by 0.2 um on average and 88.5 um at most. We
+did not look into which cell moved 88.5 um. Bank 1's chain now runs straight down the spine to the junction::
+
+      1    5.4   47.9  301.6  148.7 ^ gen_bank[1].gen_present.u_bank/scan_out[6] (otr_bank)
+      1   13.6   62.1   59.2  337.2 ^ load_slew19263/Y (BUFx3_ASAP7_75t_L)       (170, 194 um)
+      1   27.3   51.6   57.0  394.2 ^ ..._scan_out_6__junction/Y (BUFx6f_ASAP7_75t_L)
+                                                            73.4   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - placed WNS / TNS, slow (ps)
+     - -94.4 / -360
+     - +13.0 / 0
+   * - hold, slow / fast (ps)
+     - 20.3 / -1.7
+     - 20.3 / -0.4
+   * - worst bank scan output to ``scan_out`` (ps)
+     - -94.4 (``scan_out[14]``)
+     - +73.4 (``scan_out[14]``)
+   * - worst into the arbiter's R ``out_data`` (ps)
+     - -65.7
+     - +119.0
+   * - cells in the spine row at y = 290.52 um
+     - 248
+     - 44
+   * - cells, cell and tap area (um2)
+     - 73,188, 13,426
+     - 73,257, 13,430
+
+``scripts/check_floorplan.py`` passes (0 misses). The early sign-off check on the placed DEF
+with the routed bank's folder (``-D bank=``) passes all that it runs: lock, placement,
+exceptions, constrained and sdc. It runs with ideal clocks and no parasitics, and leaves
+slack, electrical and the later checks unrun.
+
+What is left
+------------
+
+- The worst path is now the CPU northbound bus at its east end (``u_cpu_nb_south.q[399]`` to
+  ``u_cpu_nb_north.q[399]``, +13.0 ps), where the repeater drives 51.6 fF into the north flop
+  at 631 ps of slew. It was -30.8 ps in an earlier run and is not changed here.
+- Hold at the fast corner is -0.4 ps into the quota SRAM's write address. That is left to the
+  hold repair after the clock tree.
+- Global route, the clock tree and hold after it were not run on this placement.

@@ -76,7 +76,8 @@ foreach inst [concat $banks $srams] {
 # valid and ready out), so they stay at the north end of the spine. Each pair's return, request, tag and response
 # taps stay at their pair's latitude in the spine, beside the banks' spine-edge pins. The request merge and the
 # m_axi return registers stay at the south end. Left free, the placer drew the taps north after the arbiter and
-# stretched their select trees over 270 um. All regions are inclusive, so other cells may share them.
+# stretched their select trees over 270 um. The regions steer global placement only, and post_resize.tcl removes
+# them before legalization.
 #
 # Only registers and clock gates keep their module's name after flat synthesis. A gate joins a group when every
 # register or clock gate it is fed by or feeds belongs to that group. Ports and bank pins count for no group.

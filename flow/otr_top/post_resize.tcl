@@ -1,18 +1,23 @@
+# REGIONS
+# The legalizer keeps every cell outside a group out of the group's region, so an inclusive region acts as a fence
+# for the others. Repair buffers that left their groups were packed into the rows just outside the regions (about
+# 250 cells a row against 35 inside), and a bank scan output or the arbiter's select ran 90 um out to such a row
+# and back. Global placement has already put each group's members in its region, so the regions are taken away
+# before repair and legalization, which then only move cells locally.
+set block [ord::get_db_block]
+set released 0
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+        incr released
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+puts "otr_top regions: $released cells taken out of their groups, regions removed"
+
 # The slew and length repair alone leaves the long port wires and the wide decodes on small buffers (a BUFx2 on
 # 26 fF at 210 ps of slew on a bank's scan output), so a setup repair follows it before detailed placement.
 repair_timing -setup -skip_pin_swap
-
-# REGIONS
-# Repair puts a new buffer into the group of the cells around it, so legalization pulled the buffers of a long
-# wire leaving a region back inside it (up to 240 um) and left one small buffer to drive the whole wire. Before
-# detailed placement the groups keep only registers, clock gates and synthesized gates.
-set released 0
-foreach group [[ord::get_db_block] getGroups] {
-    foreach inst [$group getInsts] {
-        if {[$inst findITerm CLK] eq "NULL" && ![regexp {^_\d+_$} [$inst getName]]} {
-            $group removeInst $inst
-            incr released
-        }
-    }
-}
-puts "otr_top regions: $released repair cells taken out of their groups"

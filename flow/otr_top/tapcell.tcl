@@ -56,8 +56,9 @@ source [file join [file dirname [info script]] cpu_stages.tcl]
 # wire can only run through the centre channel and then along the spine. Left to the Steiner estimate it cuts
 # across the banks, where no repeater can stand, and repair strings small buffers along it. A fixed buffer on
 # each of these nets at the spine end of the centre channel makes the estimate follow the real route, and each
-# half can be repaired in rows.
-set junction_master [::otr::master BUFx4_ASAP7_75t_R]
+# half can be repaired in rows. The buffer is a strong low-threshold one, because it alone drives the 97 um to
+# the west pin and the pin's 10 fF (a BUFx4 there took 110 ps on a north-east bank's chain).
+set junction_master [::otr::master BUFx6f_ASAP7_75t_L]
 set junction_x [::otr::dbu [expr {$::otr::spine_llx + $keep_out + 1.0}]]
 lassign $::otr::centre_span centre_lly centre_ury
 set junction_y [::otr::dbu [expr {($centre_lly + $centre_ury) / 2}]]
