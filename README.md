@@ -23,13 +23,13 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 OPEN, with static IR drop and mutants pending. The top is placed, not yet through its
 clock tree or routing, and has had no whole sign-off run. Flat timing across both
 levels has not been run. The figures below come from the runs recorded in `runs/`;
-the bank's are from commit 627138a, the top's placement from commit 57f2267 (a clean
-rebuild on the routed bank's views), the testbench's from commit a49789c and the
+the bank's are from commit 627138a, the top's placement from commit 0378c5d (placed on the
+routed bank's views), the testbench's from commit a49789c and the
 mutant figures from commit c061cc7.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps | bank routed: setup +29.8 ps, hold +11.0 ps (sign-off, worst corner, est.); top placed: setup -94.4 ps, TNS -360 ps with ideal clocks (est.), open | `runs/otr_bank_signoff.rst`, `runs/otr_top_placement.rst` |
+| core clock, SS 0.63 V 100 C | 909 ps | bank routed: setup +29.8 ps, hold +11.0 ps (sign-off, worst corner, est.); top placed: setup +13.0 ps, TNS 0 with ideal clocks (est.) | `runs/otr_bank_signoff.rst`, `runs/otr_top_placement.rst` |
 | hold at FF | >= 0 | bank +12.7 ps (est.); top not routed | `runs/otr_bank_signoff.rst` |
 | sustained rate, AR / AW / R / W | >= 0.98 per cycle | 1.000 / 1.000 / 0.999 / 1.000 | `+test=workload` |
 | one bank or pair alone, R | >= 0.98 per cycle | 1.000 | `+test=spaced` |
