@@ -22,7 +22,8 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 `BANKS` = 8. The bank is routed to a DRC-clean GDS and its whole sign-off run is
 OPEN, with static IR drop and mutants pending. The top is placed, not yet through its
 clock tree or routing, and has had no whole sign-off run. Flat timing across both
-levels has not been run. The figures below come from the runs recorded in `runs/`;
+levels, equivalence of the netlists with the RTL and the top's IR drop have not been
+run, and the RTL is not frozen. The figures below come from the runs recorded in `runs/`;
 the bank's are from commit 627138a, the top's placement from commit 0378c5d (placed on the
 routed bank's views), the testbench's from commit a49789c and the
 mutant figures from commit c061cc7.
@@ -60,7 +61,8 @@ It runs the sign-off command's lock, design and bench checks at both levels and 
 mutant check at the top, takes the bank through routing to its GDS and views and the
 top through placement,
 runs the early sign-off on each placed level, the floorplan rules and the project's own
-checks (four-state run, scan shift, SLVT share, latency per bank). Other targets:
+checks (four-state run, scan shift, SLVT share, latency per bank). A clean run took
+about 33 minutes on this 15-core machine. Other targets:
 
 | target | what it does |
 |---|---|
