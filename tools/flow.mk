@@ -99,8 +99,13 @@ $(SYNTH_NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SYNTH_MACRO_LIBS) $(SDC_F
 # first database instead.
 RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN_NICKNAME)/base
 
+# Settings of the router's own, as hooks of this folder: the top turns off the crosstalk cures of nets over the
+# banks before global routing.
+PNR_HOOKS_otr_top := PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/hooks/otr_top_pre_grt.tcl
+
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LEVEL_CONFIG) \
+  $(PNR_HOOKS_$(LEVEL)) \
   WORK_HOME=$(BUILD)/orfs \
   FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) \
