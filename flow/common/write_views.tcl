@@ -34,5 +34,20 @@ file mkdir $::env(VIEW_DIR)
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_NAME).lib
 if {$::env(VIEW_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  set lef_file $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # The level above places the block in R0 and MY, and a LEF macro without a
+  # SYMMETRY statement allows R0 alone.
+  set lef [open $lef_file]
+  set text [read $lef]
+  close $lef
+  if {![regexp {\n\s*SYMMETRY } $text]} {
+    if {![regsub {(\n\s*SIZE [^\n]*;)} $text "\\1\n  SYMMETRY X Y ;" text]} {
+      error "write_views.tcl: no SIZE statement in $lef_file"
+    }
+    set lef [open $lef_file w]
+    puts -nonewline $lef $text
+    close $lef
+  }
 }

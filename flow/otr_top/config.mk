@@ -61,9 +61,9 @@ export OTR_REGION_UTILIZATION = 0.45
 export TAPCELL_TCL = $(OTR_FLOW)/tapcell.tcl
 
 # POWER GRID
-# M8 and M9 straps of 1.6 um, VDD and VSS side by side every 30 um. The CPU buses keep off the M7 tracks under them.
-export OTR_STRAP_PITCH = 30.0
-export OTR_STRAP_WIDTH = 1.6
+# M8 and M9 straps of 0.8 um, VDD and VSS side by side every 15 um. The CPU buses keep off the M7 tracks under them.
+export OTR_STRAP_PITCH = 15.0
+export OTR_STRAP_WIDTH = 0.8
 export OTR_STRAP_OFFSET = 10.0
 export OTR_M5_PITCH = 10.8
 export PDN_TCL = $(OTR_FLOW)/pdn.tcl
@@ -90,3 +90,20 @@ export POST_DETAIL_PLACE_TCL = $(OTR_FLOW)/post_detail_place.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# One tree from the clk pin on the west edge. Its root buffer stands at the spine centre, and it branches from
+# there to each pair's latitude and to both strips. BUFx16f leaves drive the clusters, and the slew aim of 50 ps
+# at the slow corner leaves the typical corner under the kit's 60 ps. The banks' flops are balanced against the
+# top's through the insertion delay in the banks' timing views.
+export PRE_CTS_TCL = $(OTR_FLOW)/pre_cts.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_slew 50
+export MIN_CLK_ROUTING_LAYER = M4
+
+# The port budgets follow the built tree, so the constraints are read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(OTR_FLOW)/post_cts.tcl
+export OTR_TOP_SDC = $(SDC_FILE)
+
+# Hold is repaired at both corners with 10 ps in hand for the difference between the banks' views and flat timing.
+export HOLD_SLACK_MARGIN = 10

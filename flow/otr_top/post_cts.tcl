@@ -1,0 +1,98 @@
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# QUOTA TABLE CLOCK
+# The table gets a buffer of its own beside its clock pins, fed from the input net of the nearest leaf buffer of
+# the register tree, so that its clock arrives with the registers' that drive and read it.
+proc otr_leaf_buffers {block} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^BUF} [$master getName]] || [$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        set input [$inst findITerm A]
+        if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+set leaves [otr_leaf_buffers $block]
+if {![llength $leaves]} {
+    error "post_cts.tcl: no leaf buffer of the register tree found"
+}
+
+set index 0
+foreach macro_name [lsort -unique [lmap entry $::otr_macro_clock_pins {lindex $entry 0}]] {
+    set macro [$block findInst $macro_name]
+    set box [[$macro findITerm rclk] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set nearest ""
+    set nearest_distance 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+
+    set master [$nearest getMaster]
+    set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$index"]
+    set clock_net [odb::dbNet_create $block "macro_clock_$index"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    foreach entry $::otr_macro_clock_pins {
+        lassign $entry name pin
+        if {$name eq $macro_name} {
+            [$macro findITerm $pin] connect $clock_net
+        }
+    }
+
+    # The buffer goes beside the pins, outside the macro, and detailed placement moves it onto a legal site.
+    set core [$block getCoreArea]
+    set macro_box [$macro getBBox]
+    if {$pin_x <= [$macro_box xMin] + $dbu} {
+        set x [expr {[$macro_box xMin] - 2 * $dbu - [$master getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + 2 * $dbu}]
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "otr_top: $macro_name clocked by [$buffer getName] beside [$nearest getName]"
+    incr index
+}
+detailed_placement
+
+# SCAN ORDER
+source [file join $::env(FLOW_COMMON_DIR) scan_reorder.tcl]
+
+# TIMING REPAIR
+# The port budgets count from the built tree's mean arrival, and the scan swap replaced flops that the first
+# reading of the constraints named, so the constraints are read again now that the tree is there.
+set ::clock_tree_built 1
+source $::env(OTR_TOP_SDC)
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+repair_timing_helper
+detailed_placement
+check_placement -verbose
