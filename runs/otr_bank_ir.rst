@@ -78,16 +78,36 @@ top of the data pin channels::
     fail drop/VDD: 1.1231 % (at most 1), 7.86 mV at macro_clock_buffer_2 (78.894, 82.35)
     fail drop/VSS: 1.1086 % (at most 1), 7.76 mV at macro_clock_buffer_1 (58.32, 82.08)
 
-What remains
-------------
+Finer feed from the top
+-----------------------
 
-The drop is 0.12 points over the bank's share. The cells at the channel tops are
-fed over the channel's short rails and its one or two core M5 straps, and lie
-farthest from a feed. Next steps, in order: M5 straps along each channel edge,
-then a finer feed from the top (its M9 straps every 15 um over the banks
-would cut the sideways path in half). The figures above come from the last
-partial run (``--only macros,slack,power,ir``); the last whole run still read the
-kit's Liberty for the files.
+The cells at the channel tops were fed over the channel's short rails and lay
+farthest from a feed, up to 15 um sideways along the 0.544 um M6 straps. The
+top's M8 and M9 straps now run every 15 um at 0.8 um (they were 1.6 um every
+30 um, so the metal is the same), and six straps of each net cross a bank in
+place of three. The bank's layout is unchanged, and its sign-off configuration
+takes the 96 new crossings of each net (those of a west bank, R0). The partial
+run ``--only power,ir`` on the routed bank then read::
 
-All figures rest on the macros' estimated power and on the top's feed as planned,
-so they are estimates.
+    pass drop/VDD: 0.92371 % (at most 1), 6.47 mV at macro_clock_buffer_2 (78.894, 82.35)
+    pass drop/VSS: 0.94329 % (at most 1), 6.6 mV at macro_clock_buffer_1 (58.32, 82.08)
+
+.. list-table::
+   :header-rows: 1
+
+   * - top feed
+     - points a net
+     - VDD drop
+     - VSS drop
+   * - 1.6 um straps every 30 um
+     - 48
+     - 1.12%
+     - 1.11%
+   * - 0.8 um straps every 15 um
+     - 96
+     - 0.92%
+     - 0.94%
+
+The margin is small (0.06 points). In the mirrored east banks each VSS strap lies
+3.1 um on the other side of its VDD strap, which this run does not model. All
+figures rest on the macros' estimated power, so they are estimates.

@@ -62,45 +62,46 @@ stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched into chains after global placement"
 
 # POWER
-# The top feeds the bank through via stacks where its M9 straps, VDD and VSS side by
-# side every 30 um, cross the bank's M6 straps. Three straps of each net cross the
-# bank, centred on it, and the drop is judged from those crossings.
+# The top feeds the bank through via stacks where its M9 straps, VDD and VSS side
+# by side every 15 um, cross the bank's M6 straps: six straps of each net cross a
+# bank. The points are those of the west banks (R0); in the mirrored east banks
+# each VSS strap lies 3.1 um to the other side of its VDD strap.
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeregfile_64x64 = 1.0
 sources.VDD = [
-  ["M6", 16.6, 1.693], ["M6", 46.6, 1.693], ["M6", 76.6, 1.693],
-  ["M6", 16.6, 7.093], ["M6", 46.6, 7.093], ["M6", 76.6, 7.093],
-  ["M6", 16.6, 12.493], ["M6", 46.6, 12.493], ["M6", 76.6, 12.493],
-  ["M6", 16.6, 17.893], ["M6", 46.6, 17.893], ["M6", 76.6, 17.893],
-  ["M6", 16.6, 23.293], ["M6", 46.6, 23.293], ["M6", 76.6, 23.293],
-  ["M6", 16.6, 28.693], ["M6", 46.6, 28.693], ["M6", 76.6, 28.693],
-  ["M6", 16.6, 34.093], ["M6", 46.6, 34.093], ["M6", 76.6, 34.093],
-  ["M6", 16.6, 39.493], ["M6", 46.6, 39.493], ["M6", 76.6, 39.493],
-  ["M6", 16.6, 44.893], ["M6", 46.6, 44.893], ["M6", 76.6, 44.893],
-  ["M6", 16.6, 50.293], ["M6", 46.6, 50.293], ["M6", 76.6, 50.293],
-  ["M6", 16.6, 55.693], ["M6", 46.6, 55.693], ["M6", 76.6, 55.693],
-  ["M6", 16.6, 61.093], ["M6", 46.6, 61.093], ["M6", 76.6, 61.093],
-  ["M6", 16.6, 66.493], ["M6", 46.6, 66.493], ["M6", 76.6, 66.493],
-  ["M6", 16.6, 71.893], ["M6", 46.6, 71.893], ["M6", 76.6, 71.893],
-  ["M6", 16.6, 77.293], ["M6", 46.6, 77.293], ["M6", 76.6, 77.293],
-  ["M6", 16.6, 82.693], ["M6", 46.6, 82.693], ["M6", 76.6, 82.693],
+  ["M6", 8.848, 1.693], ["M6", 23.848, 1.693], ["M6", 38.848, 1.693], ["M6", 53.848, 1.693], ["M6", 68.848, 1.693], ["M6", 83.848, 1.693],
+  ["M6", 8.848, 7.093], ["M6", 23.848, 7.093], ["M6", 38.848, 7.093], ["M6", 53.848, 7.093], ["M6", 68.848, 7.093], ["M6", 83.848, 7.093],
+  ["M6", 8.848, 12.493], ["M6", 23.848, 12.493], ["M6", 38.848, 12.493], ["M6", 53.848, 12.493], ["M6", 68.848, 12.493], ["M6", 83.848, 12.493],
+  ["M6", 8.848, 17.893], ["M6", 23.848, 17.893], ["M6", 38.848, 17.893], ["M6", 53.848, 17.893], ["M6", 68.848, 17.893], ["M6", 83.848, 17.893],
+  ["M6", 8.848, 23.293], ["M6", 23.848, 23.293], ["M6", 38.848, 23.293], ["M6", 53.848, 23.293], ["M6", 68.848, 23.293], ["M6", 83.848, 23.293],
+  ["M6", 8.848, 28.693], ["M6", 23.848, 28.693], ["M6", 38.848, 28.693], ["M6", 53.848, 28.693], ["M6", 68.848, 28.693], ["M6", 83.848, 28.693],
+  ["M6", 8.848, 34.093], ["M6", 23.848, 34.093], ["M6", 38.848, 34.093], ["M6", 53.848, 34.093], ["M6", 68.848, 34.093], ["M6", 83.848, 34.093],
+  ["M6", 8.848, 39.493], ["M6", 23.848, 39.493], ["M6", 38.848, 39.493], ["M6", 53.848, 39.493], ["M6", 68.848, 39.493], ["M6", 83.848, 39.493],
+  ["M6", 8.848, 44.893], ["M6", 23.848, 44.893], ["M6", 38.848, 44.893], ["M6", 53.848, 44.893], ["M6", 68.848, 44.893], ["M6", 83.848, 44.893],
+  ["M6", 8.848, 50.293], ["M6", 23.848, 50.293], ["M6", 38.848, 50.293], ["M6", 53.848, 50.293], ["M6", 68.848, 50.293], ["M6", 83.848, 50.293],
+  ["M6", 8.848, 55.693], ["M6", 23.848, 55.693], ["M6", 38.848, 55.693], ["M6", 53.848, 55.693], ["M6", 68.848, 55.693], ["M6", 83.848, 55.693],
+  ["M6", 8.848, 61.093], ["M6", 23.848, 61.093], ["M6", 38.848, 61.093], ["M6", 53.848, 61.093], ["M6", 68.848, 61.093], ["M6", 83.848, 61.093],
+  ["M6", 8.848, 66.493], ["M6", 23.848, 66.493], ["M6", 38.848, 66.493], ["M6", 53.848, 66.493], ["M6", 68.848, 66.493], ["M6", 83.848, 66.493],
+  ["M6", 8.848, 71.893], ["M6", 23.848, 71.893], ["M6", 38.848, 71.893], ["M6", 53.848, 71.893], ["M6", 68.848, 71.893], ["M6", 83.848, 71.893],
+  ["M6", 8.848, 77.293], ["M6", 23.848, 77.293], ["M6", 38.848, 77.293], ["M6", 53.848, 77.293], ["M6", 68.848, 77.293], ["M6", 83.848, 77.293],
+  ["M6", 8.848, 82.693], ["M6", 23.848, 82.693], ["M6", 38.848, 82.693], ["M6", 53.848, 82.693], ["M6", 68.848, 82.693], ["M6", 83.848, 82.693],
 ]
 sources.VSS = [
-  ["M6", 19.8, 1.053], ["M6", 49.8, 1.053], ["M6", 79.8, 1.053],
-  ["M6", 19.8, 6.453], ["M6", 49.8, 6.453], ["M6", 79.8, 6.453],
-  ["M6", 19.8, 11.853], ["M6", 49.8, 11.853], ["M6", 79.8, 11.853],
-  ["M6", 19.8, 17.253], ["M6", 49.8, 17.253], ["M6", 79.8, 17.253],
-  ["M6", 19.8, 22.653], ["M6", 49.8, 22.653], ["M6", 79.8, 22.653],
-  ["M6", 19.8, 28.053], ["M6", 49.8, 28.053], ["M6", 79.8, 28.053],
-  ["M6", 19.8, 33.453], ["M6", 49.8, 33.453], ["M6", 79.8, 33.453],
-  ["M6", 19.8, 38.853], ["M6", 49.8, 38.853], ["M6", 79.8, 38.853],
-  ["M6", 19.8, 44.253], ["M6", 49.8, 44.253], ["M6", 79.8, 44.253],
-  ["M6", 19.8, 49.653], ["M6", 49.8, 49.653], ["M6", 79.8, 49.653],
-  ["M6", 19.8, 55.053], ["M6", 49.8, 55.053], ["M6", 79.8, 55.053],
-  ["M6", 19.8, 60.453], ["M6", 49.8, 60.453], ["M6", 79.8, 60.453],
-  ["M6", 19.8, 65.853], ["M6", 49.8, 65.853], ["M6", 79.8, 65.853],
-  ["M6", 19.8, 71.253], ["M6", 49.8, 71.253], ["M6", 79.8, 71.253],
-  ["M6", 19.8, 76.653], ["M6", 49.8, 76.653], ["M6", 79.8, 76.653],
-  ["M6", 19.8, 82.053], ["M6", 49.8, 82.053], ["M6", 79.8, 82.053],
+  ["M6", 10.448, 1.053], ["M6", 25.448, 1.053], ["M6", 40.448, 1.053], ["M6", 55.448, 1.053], ["M6", 70.448, 1.053], ["M6", 85.448, 1.053],
+  ["M6", 10.448, 6.453], ["M6", 25.448, 6.453], ["M6", 40.448, 6.453], ["M6", 55.448, 6.453], ["M6", 70.448, 6.453], ["M6", 85.448, 6.453],
+  ["M6", 10.448, 11.853], ["M6", 25.448, 11.853], ["M6", 40.448, 11.853], ["M6", 55.448, 11.853], ["M6", 70.448, 11.853], ["M6", 85.448, 11.853],
+  ["M6", 10.448, 17.253], ["M6", 25.448, 17.253], ["M6", 40.448, 17.253], ["M6", 55.448, 17.253], ["M6", 70.448, 17.253], ["M6", 85.448, 17.253],
+  ["M6", 10.448, 22.653], ["M6", 25.448, 22.653], ["M6", 40.448, 22.653], ["M6", 55.448, 22.653], ["M6", 70.448, 22.653], ["M6", 85.448, 22.653],
+  ["M6", 10.448, 28.053], ["M6", 25.448, 28.053], ["M6", 40.448, 28.053], ["M6", 55.448, 28.053], ["M6", 70.448, 28.053], ["M6", 85.448, 28.053],
+  ["M6", 10.448, 33.453], ["M6", 25.448, 33.453], ["M6", 40.448, 33.453], ["M6", 55.448, 33.453], ["M6", 70.448, 33.453], ["M6", 85.448, 33.453],
+  ["M6", 10.448, 38.853], ["M6", 25.448, 38.853], ["M6", 40.448, 38.853], ["M6", 55.448, 38.853], ["M6", 70.448, 38.853], ["M6", 85.448, 38.853],
+  ["M6", 10.448, 44.253], ["M6", 25.448, 44.253], ["M6", 40.448, 44.253], ["M6", 55.448, 44.253], ["M6", 70.448, 44.253], ["M6", 85.448, 44.253],
+  ["M6", 10.448, 49.653], ["M6", 25.448, 49.653], ["M6", 40.448, 49.653], ["M6", 55.448, 49.653], ["M6", 70.448, 49.653], ["M6", 85.448, 49.653],
+  ["M6", 10.448, 55.053], ["M6", 25.448, 55.053], ["M6", 40.448, 55.053], ["M6", 55.448, 55.053], ["M6", 70.448, 55.053], ["M6", 85.448, 55.053],
+  ["M6", 10.448, 60.453], ["M6", 25.448, 60.453], ["M6", 40.448, 60.453], ["M6", 55.448, 60.453], ["M6", 70.448, 60.453], ["M6", 85.448, 60.453],
+  ["M6", 10.448, 65.853], ["M6", 25.448, 65.853], ["M6", 40.448, 65.853], ["M6", 55.448, 65.853], ["M6", 70.448, 65.853], ["M6", 85.448, 65.853],
+  ["M6", 10.448, 71.253], ["M6", 25.448, 71.253], ["M6", 40.448, 71.253], ["M6", 55.448, 71.253], ["M6", 70.448, 71.253], ["M6", 85.448, 71.253],
+  ["M6", 10.448, 76.653], ["M6", 25.448, 76.653], ["M6", 40.448, 76.653], ["M6", 55.448, 76.653], ["M6", 70.448, 76.653], ["M6", 85.448, 76.653],
+  ["M6", 10.448, 82.053], ["M6", 25.448, 82.053], ["M6", 40.448, 82.053], ["M6", 55.448, 82.053], ["M6", 70.448, 82.053], ["M6", 85.448, 82.053],
 ]

@@ -28,6 +28,7 @@ export REGISTER_FILE_LEFS = $(OTR_BANK_LEF) $(OTR_SRAM_LEF)
 export REGISTER_FILE_LIBS = $(OTR_BANK_LIB_SLOW) $(OTR_SRAM_LIB)
 export ADDITIONAL_LEFS = $(REGISTER_FILE_LEFS)
 export ADDITIONAL_LIBS = $(REGISTER_FILE_LIBS)
+export ADDITIONAL_GDS = $(OTR_ROOT)/build/otr_bank/final.gds
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # CORNERS
@@ -92,10 +93,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
-# One tree from the clk pin on the west edge. Its root buffer stands at the spine centre, and it branches from
-# there to each pair's latitude and to both strips. BUFx16f leaves drive the clusters, and the slew aim of 50 ps
-# at the slow corner leaves the typical corner under the kit's 60 ps. The banks' flops are balanced against the
-# top's through the insertion delay in the banks' timing views.
+# One tree from the clk pin on the west edge at mid-height, with its root buffer beside the pin in the centre
+# channel. BUFx12f and BUFx16f drive the branches and clusters, and the slew aim of 50 ps at the slow corner
+# leaves the typical corner under the kit's 60 ps. The banks' flops are balanced against the top's through the
+# insertion delay in the banks' timing views (about 155 ps at the slow corner).
 export PRE_CTS_TCL = $(OTR_FLOW)/pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_slew 50
 export MIN_CLK_ROUTING_LAYER = M4
@@ -107,3 +108,6 @@ export OTR_TOP_SDC = $(SDC_FILE)
 
 # Hold is repaired at both corners with 10 ps in hand for the difference between the banks' views and flat timing.
 export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(OTR_FLOW)/pre_final_report.tcl
