@@ -7,11 +7,11 @@ EQCHECK_LEVELS := otr_bank otr_top
 # Each level runs in a make of its own that reads the level's settings through
 # tools/flow.mk, so that the check sees the RTL files and libraries of synthesis.
 EQCHECK_LEVEL_ARGS := --no-print-directory -C $(EQCHECK_ROOT) \
-  -f tools/flow.mk -f tools/eqcheck.mk EQCHECK_LEVEL_RUN=1
+  -f tools/flow.mk -f tools/equivalence.mk EQCHECK_LEVEL_RUN=1
 
-.PHONY: eqcheck eqcheck-case $(addprefix eqcheck-,$(EQCHECK_LEVELS))
+.PHONY: equivalence eqcheck eqcheck-case $(addprefix eqcheck-,$(EQCHECK_LEVELS))
 
-eqcheck: $(addprefix eqcheck-,$(EQCHECK_LEVELS)) eqcheck-case
+equivalence eqcheck: $(addprefix eqcheck-,$(EQCHECK_LEVELS)) eqcheck-case
 
 $(addprefix eqcheck-,$(EQCHECK_LEVELS)): eqcheck-%:
 	$(MAKE) $(EQCHECK_LEVEL_ARGS) LEVEL=$* eqcheck-level
@@ -82,12 +82,12 @@ endef
 
 .PHONY: eqcheck-level
 eqcheck-level:
-	@test -r $(EQCHECK_NETLIST) || { echo "eqcheck.mk: no netlist $(EQCHECK_NETLIST)" >&2; exit 1; }
-	@test -d $(EQCHECK_STAGES) || { echo "eqcheck.mk: no synthesis stages in $(EQCHECK_STAGES)" >&2; exit 1; }
-	@test -n "$(RTL_FILES)" || { echo "eqcheck.mk: no RTL files for $(LEVEL)" >&2; exit 1; }
-	@test -n "$(EQCHECK_CLOCKS)" || { echo "eqcheck.mk: no clocks for $(LEVEL)" >&2; exit 1; }
+	@test -r $(EQCHECK_NETLIST) || { echo "equivalence.mk: no netlist $(EQCHECK_NETLIST)" >&2; exit 1; }
+	@test -d $(EQCHECK_STAGES) || { echo "equivalence.mk: no synthesis stages in $(EQCHECK_STAGES)" >&2; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "equivalence.mk: no RTL files for $(LEVEL)" >&2; exit 1; }
+	@test -n "$(EQCHECK_CLOCKS)" || { echo "equivalence.mk: no clocks for $(LEVEL)" >&2; exit 1; }
 	@test $(words $(EQCHECK_LIBS)) -eq $(words $(EQCHECK_LIB_NAMES)) || \
-	  { echo "eqcheck.mk: missing libraries: $(filter-out $(EQCHECK_LIBS),$(EQCHECK_LIB_NAMES))" >&2; exit 1; }
+	  { echo "equivalence.mk: missing libraries: $(filter-out $(EQCHECK_LIBS),$(EQCHECK_LIB_NAMES))" >&2; exit 1; }
 	@echo "eqcheck $(LEVEL): $(EQCHECK_NETLIST)"
 	rm -rf $(EQCHECK_IN) $(EQCHECK_WORK)/report.json $(EQCHECK_WORK)/eqcheck.log
 	mkdir -p $(EQCHECK_IN)
@@ -104,7 +104,7 @@ eqcheck-level:
 ifneq ($(EQCHECK_MUTATION),)
 	sed -f $(EQCHECK_MUTATION) $(EQCHECK_IN)/net.v > $(EQCHECK_IN)/mutated.v
 	test "$$(diff $(EQCHECK_IN)/net.v $(EQCHECK_IN)/mutated.v | grep -c '^>')" -eq 1 || \
-	  { echo "eqcheck.mk: $(EQCHECK_MUTATION) must change exactly one line" >&2; exit 1; }
+	  { echo "equivalence.mk: $(EQCHECK_MUTATION) must change exactly one line" >&2; exit 1; }
 	mv $(EQCHECK_IN)/mutated.v $(EQCHECK_IN)/net.v
 endif
 
@@ -118,6 +118,6 @@ endif
 	  $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" run.log | sed "s/^.*] Verdict/Verdict/"; cat time.txt; \
 	  test $$status -eq $(EQCHECK_EXPECT) || \
-	  { echo "eqcheck.mk: exit $$status, expected $(EQCHECK_EXPECT); see $(EQCHECK_WORK)/run.log" >&2; exit 1; }
+	  { echo "equivalence.mk: exit $$status, expected $(EQCHECK_EXPECT); see $(EQCHECK_WORK)/run.log" >&2; exit 1; }
 
 endif
