@@ -2,19 +2,22 @@ LEVELS := otr_bank otr_top
 FLOW := $(MAKE) --no-print-directory -f tools/flow.mk
 SIGNOFF := signoff
 
-.PHONY: all test model function layout early floorplan-check checks bench mutants $(LEVELS) clean
+.PHONY: all test model function layout early floorplan-check flow-check equivalence checks bench mutants \
+  signoff $(LEVELS) clean
 
 all: layout
 
 # CONTINUOUS INTEGRATION
-# Function checks at both levels, then both levels laid out as far as the flow goes,
-# the early sign-off on each placed level and the floorplan rules.
-test: function layout early floorplan-check checks
+# Function checks at both levels, then both levels routed to GDS at full size, the early
+# sign-off on each placed level, the floorplan rules, the routed flow against the pending
+# list, the equivalence of each routed netlist with its RTL, and the project's own checks.
+test: function layout early floorplan-check flow-check equivalence checks
 
 # FUNCTION
+# Coverage runs from the RTL freeze on.
 function:
-	$(SIGNOFF) run signoff/otr_bank.toml --only lock,design,bench --out build/signoff/otr_bank.function
-	$(SIGNOFF) run signoff/otr_top.toml --only lock,design,bench,mutants --out build/signoff/otr_top.function
+	$(SIGNOFF) run signoff/otr_bank.toml --only lock,design,bench,coverage --out build/signoff/otr_bank.function
+	$(SIGNOFF) run signoff/otr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/otr_top.function
 
 bench:
 	$(SIGNOFF) run signoff/otr_top.toml --only bench --out build/signoff/otr_top.bench
@@ -28,14 +31,15 @@ model:
 	$(MAKE) -C model
 
 # LAYOUT
-# The bank is hardened first, since the top places its abstract eight times.
+# The bank is hardened first, since the top places its abstract eight times. Its
+# views come from its final database, so abstract routes it to GDS.
 layout: otr_bank otr_top
 
 otr_bank:
 	$(FLOW) LEVEL=otr_bank synth place placed abstract
 
 otr_top: otr_bank
-	$(FLOW) LEVEL=otr_top synth place placed
+	$(FLOW) LEVEL=otr_top synth place placed finish
 
 early: layout
 	$(FLOW) LEVEL=otr_bank early
@@ -50,6 +54,25 @@ floorplan-check: layout
 
 checks: layout
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks check-cases
+
+# Each routed level's flow: unconstrained endpoints, unmatched constraints, macros, supply,
+# unrouted nets, router DRC and slack, failing on what signoff/pending does not list.
+flow-check: layout
+	$(MAKE) --no-print-directory -f scripts/check_flow.mk check-flow-otr_bank check-flow-otr_top check-flow-case
+
+equivalence: layout
+	$(MAKE) --no-print-directory -f tools/equivalence.mk equivalence
+
+# SIGN-OFF
+# Every level from a clean build to GDS, the whole sign-off run at the bank and then at
+# the top, one at a time, and the project's own checks. Run outside CI.
+# A failing step does not stop the later ones; the target fails if any did.
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run signoff/otr_bank.toml || status=1; \
+	$(SIGNOFF) run signoff/otr_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k floorplan-check flow-check equivalence checks || status=1; \
+	exit $$status
 
 clean:
 	$(FLOW) LEVEL=otr_bank clean

@@ -2,6 +2,7 @@ CHECK_FLOW_BUILD := build/check_flow
 FACTS_EXE ?= openroad
 
 .PHONY: check-flow-case
+.SECONDARY:
 
 # LEVELS
 # OpenROAD reads the level's final DEF through the flow's run target, on two threads,
