@@ -3,7 +3,30 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # QUOTA TABLE CLOCK
 # The table gets a buffer of its own beside its clock pins, fed from the input net of the nearest leaf buffer of
-# the register tree, so that its clock arrives with the registers' that drive and read it.
+# the register tree, so that its clock arrives with the registers' that drive and read it. Only leaves that reach
+# the clock port through tree buffers alone serve, since the table's clock is never gated.
+proc otr_reaches_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
 proc otr_leaf_buffers {block} {
     set leaves {}
     foreach inst [$block getInsts] {
@@ -16,7 +39,7 @@ proc otr_leaf_buffers {block} {
         if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
             continue
         }
-        if {[[$output getNet] getSigType] ne "CLOCK"} {
+        if {[[$output getNet] getSigType] ne "CLOCK" || ![otr_reaches_port [$input getNet]]} {
             continue
         }
         foreach iterm [[$output getNet] getITerms] {

@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
             continue
         }
-        set name [string map {[ _ ] _ . _} "[$inst getName]_${pin}_junction"]
+        set name [string map {\\ {} [ _ ] _ . _} "[$inst getName]_${pin}_junction"]
         set buffer [odb::dbInst_create $block $junction_master $name]
         set far [odb::dbNet_create $block "${name}_net"]
         if {[string match scan_in* $pin]} {
