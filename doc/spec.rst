@@ -567,7 +567,11 @@ Power grid
 
 The top's grid is on M8 and M9 and joins each bank's M6 supply pins through via
 stacks at a sparse pitch that leaves M7 tracks free for the CPU bus and the
-spine. The static IR drop limit of 3% per rail is shared between the levels,
+spine. The M8 and M9 straps are 0.8 um wide, VDD and VSS side by side every
+15 um, so six straps of each net cross a bank and feed its M6 straps at 96 points.
+The via stacks take about a fifth of the M7 tracks of a bank column, and the CPU
+pins and stages keep off them. The top is fed from flip-chip bumps, each rail's on
+a 50 um grid with 16 um pads, the two grids offset by half a pitch. The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add: 1.0% in the bank and 2.0% in the top (6.3 mV and 12.6 mV
 at 0.63 V). The top takes the larger share because its grid carries the current of
 every bank as well as its own. The macros are taken at 1.5 mW (128x64) and 1.0 mW
@@ -576,13 +580,27 @@ every bank as well as its own. The macros are taken at 1.5 mW (128x64) and 1.0 m
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The ``clk`` root enters on the west edge at mid-height and comes through the
-central channel to the spine centre. From there a balanced trunk runs to each
-pair's latitude and to each strip. Each bank's ``clk`` pin sits at the middle of
-its pin edge, and the top's tree is balanced to the bank's own insertion delay
-from its timing view, so that the registers on both sides of a bank port see one
-clock. SRAM clock pins hang on the register tree. ``pclk`` drives only the APB
-block at the spine centre and its scan chain.
+The ``clk`` root enters on the west edge at mid-height, and its root buffer
+stands beside the pin in the central channel. From there the tree's upper levels
+run through the channel into the spine and branch to each pair's latitude and to
+each strip. Each bank's ``clk`` pin sits at the middle of its pin edge, and the
+top's tree is balanced to the bank's own insertion delay from its timing view
+(about 155 ps at SS), so that the registers on both sides of a bank port see one
+clock. The bank pins are reached about 200 ps after the root and the top's own
+registers about 410 ps after it.
+
+The tree's wires are sized from M5's resistance (about 19 ohm/mm, where the
+platform estimates 51), with BUFx12f and BUFx16f branches and a BUFx24 root, and
+a slew aim of 50 ps at SS that keeps the typical corner under the kit's 60 ps.
+SRAM clock pins hang on an ungated leaf of the register tree, never on the tree of
+the hardened banks, which arrives about 200 ps early. ``pclk`` drives only the
+APB block at the spine centre and its scan chain.
+
+Scan chains are first stitched by location after global placement, then
+reordered after the tree is built so that flops on one leaf follow each other. A
+shift path between two leaves carries the skew and derate of both branches, and
+reordering cut those links from about 17,000 to 2,000 and the hold buffers by
+about half.
 
 Verification
 ------------
