@@ -3,7 +3,7 @@ FLOW := $(MAKE) --no-print-directory -f tools/flow.mk
 SIGNOFF := signoff
 
 .PHONY: all test model function layout early floorplan-check flow-check equivalence checks bench mutants \
-  signoff $(LEVELS) clean
+  signoff handoff $(LEVELS) clean
 
 all: layout
 
@@ -62,6 +62,20 @@ flow-check: layout
 
 equivalence: layout
 	$(MAKE) --no-print-directory -f tools/equivalence.mk equivalence
+
+# HAND-OFF VIEWS
+# GDS, netlist and parasitics of both levels, the bank's abstract and timing views at
+# SS, TT and FF, the constraints by mode and the CPU bus pin order, in build/handoff.
+HANDOFF := build/handoff
+
+handoff: layout
+	mkdir -p $(HANDOFF)/otr_bank $(HANDOFF)/otr_top
+	cp build/otr_bank/final.gds build/otr_bank/final.v build/otr_bank/final.spef $(HANDOFF)/otr_bank/
+	cp build/otr_bank/views/otr_bank.lef build/otr_bank/views/otr_bank_*.lib $(HANDOFF)/otr_bank/
+	cp constraints/otr_bank.sdc $(HANDOFF)/otr_bank/
+	cp build/otr_top/final.gds build/otr_top/final.v build/otr_top/final.spef $(HANDOFF)/otr_top/
+	cp constraints/otr_top.sdc build/otr_top/cpu_pin_order.csv $(HANDOFF)/otr_top/
+	cmp build/otr_top/cpu_pin_order.csv doc/cpu_pin_order.csv
 
 # SIGN-OFF
 # Every level from a clean build to GDS, the whole sign-off run at the bank and then at

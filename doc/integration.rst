@@ -96,7 +96,9 @@ abstract SRAM models marked as an estimate:
    * - bank budgets
      - one set of bank port budgets that holds in all eight placements
    * - CPU bus pin order
-     - each ``cpu_`` pin with its edge, layer and x position
+     - each ``cpu_`` pin with its edge, layer and position, in
+       ``doc/cpu_pin_order.csv``; the top's pin script writes it at the floorplan,
+       and the sign-off run compares the committed copy with the one just built
    * - reports
      - latency measured by the bench to each bank, flat timing across both
        levels
