@@ -143,6 +143,7 @@ module otr_reference_model
   int           expected_b[IDS][$];
   logic [1:0]   b_resp[int];
   bit           write_lock[int];
+  longint       b_arrival[int];
   bit           wtag_open[BANKS * TAGS];
   int           wtag_serial[BANKS * TAGS];
   int           next_write;
@@ -155,6 +156,9 @@ module otr_reference_model
   longint ar_valid_since;
   longint aw_valid_since;
   longint r_valid_since;
+  longint b_valid_since;
+  longint r_left[IDS];                   // last R and B handshake of each ID upstream
+  longint b_left[IDS];
   bit     in_reset_prev;
   longint reset_rise_cycle;
   int     core_reset_count;
@@ -175,9 +179,11 @@ module otr_reference_model
   logic ar_valid_q;
   logic aw_valid_q;
   logic r_valid_q;
+  logic b_valid_q;
   logic ar_taken_q;
   logic aw_taken_q;
   logic r_taken_q;
+  logic b_taken_q;
 
   // APB transfer in progress
   bit          apb_active;
@@ -220,6 +226,11 @@ module otr_reference_model
     beat_arrival.delete();
     b_resp.delete();
     write_lock.delete();
+    b_arrival.delete();
+    for (int i = 0; i < IDS; i++) begin
+      r_left[i] = 0;
+      b_left[i] = 0;
+    end
     for (int i = 0; i < BANKS * TAGS; i++) begin
       rtag_open[i] = 1'b0;
       rtag_serial[i] = 0;
@@ -250,6 +261,7 @@ module otr_reference_model
     ar_valid_since = 0;
     aw_valid_since = 0;
     r_valid_since = 0;
+    b_valid_since = 0;
   endfunction
 
   // QUOTA
@@ -607,10 +619,26 @@ module otr_reference_model
       return;
     end
     b_resp[wtag_serial[index]] = m_axi_bresp;
+    b_arrival[wtag_serial[index]] = cycle;
     wtag_open[index] = 1'b0;
   endfunction
 
   // UPSTREAM RESPONSES
+  function automatic longint max_cycle(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // A response's turn comes when it is back at m_axi and the one before it of the same ID has left.
+  function automatic void note_turn_wait(bit write, logic [10:0] id, longint wait_cycles);
+    if (write && wait_cycles > max_b_turn_wait)
+      max_b_turn_wait = int'(wait_cycles);
+    if (!write && wait_cycles > max_r_turn_wait)
+      max_r_turn_wait = int'(wait_cycles);
+    if (turn_wait_limit > 0 && wait_cycles > turn_wait_limit)
+      fail($sformatf("s_axi %s for ID %h left %0d cycles after its turn came, limit %0d", write ? "B" : "R", id,
+                     wait_cycles, turn_wait_limit));
+  endfunction
+
   function automatic void monitor_upstream_r();
     beat_ref_t beat;
     longint    key;
@@ -638,6 +666,7 @@ module otr_reference_model
       wait_cycles = int'(r_valid_since - 1 - beat_arrival[key]);
       if (wait_cycles > max_release_wait)
         max_release_wait = wait_cycles;
+      note_turn_wait(1'b0, s_axi_rid, r_valid_since - 1 - max_cycle(beat_arrival[key], r_left[s_axi_rid]));
       if (latency_enable) begin
         bank = int'(bank_of(s_axi_rid));
         release_latency_seen[bank]++;
@@ -652,6 +681,7 @@ module otr_reference_model
       fail($sformatf("s_axi RLAST for ID %h: expected %b, seen %b", s_axi_rid, beat.last, s_axi_rlast));
     if (check_lock_okay && beat.lock && s_axi_rresp !== 2'b00)
       fail($sformatf("exclusive read of ID %h answered %0d, not OKAY", s_axi_rid, s_axi_rresp));
+    r_left[s_axi_rid] = cycle;
     if (beat.last) begin
       read_done[master_of(s_axi_rid)]++;
       open_reads--;
@@ -660,6 +690,8 @@ module otr_reference_model
 
   function automatic void monitor_upstream_b();
     int serial;
+    if (s_axi_bvalid && (!b_valid_q || b_taken_q))
+      b_valid_since = cycle;
     if (!(s_axi_bvalid && s_axi_bready))
       return;
     last_activity = cycle;
@@ -674,11 +706,14 @@ module otr_reference_model
     else begin
       if (s_axi_bresp !== b_resp[serial])
         fail($sformatf("s_axi BRESP for ID %h: expected %0d, seen %0d", s_axi_bid, b_resp[serial], s_axi_bresp));
+      note_turn_wait(1'b1, s_axi_bid, b_valid_since - 1 - max_cycle(b_arrival[serial], b_left[s_axi_bid]));
       b_resp.delete(serial);
+      b_arrival.delete(serial);
     end
     if (check_lock_okay && write_lock[serial] && s_axi_bresp !== 2'b00)
       fail($sformatf("exclusive write of ID %h answered %0d, not OKAY", s_axi_bid, s_axi_bresp));
     write_lock.delete(serial);
+    b_left[s_axi_bid] = cycle;
     write_done[master_of(s_axi_bid)]++;
     open_writes--;
   endfunction
@@ -690,6 +725,8 @@ module otr_reference_model
     ar_taken_q <= m_axi_arvalid && m_axi_arready;
     aw_taken_q <= m_axi_awvalid && m_axi_awready;
     r_taken_q <= s_axi_rvalid && s_axi_rready;
+    b_valid_q <= rst_n && s_axi_bvalid;
+    b_taken_q <= s_axi_bvalid && s_axi_bready;
   end
 
   // APB DOMAIN CHECKS

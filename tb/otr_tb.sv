@@ -1330,6 +1330,25 @@ module otr_tb;
       end_checks();
     end
 
+    // rst_n falls while stray R and B arrive in every cycle, so the counters must read 0 after the sweep
+    for (int i = 0; i < 120; i++) begin
+      stray_r_queue.push_back(9'(random32()));
+      stray_b_queue.push_back(9'(random32()));
+    end
+    wait_cycles(40 + random_below(20));
+    core_reset_pulse();
+    wait_core_ready();
+    expect_read(ADDR_STRAY_R, 32'd0, 1'b0);
+    expect_read(ADDR_STRAY_B, 32'd0, 1'b0);
+    stray_r_queue.push_back(9'(random32()));
+    stray_b_queue.push_back(9'(random32()));
+    stray_b_queue.push_back(9'(random32()));
+    wait_cycles(20);
+    expect_read(ADDR_STRAY_R, 32'd1, 1'b0);
+    expect_read(ADDR_STRAY_B, 32'd2, 1'b0);
+    if (stray_r_sent != 1 || stray_b_sent != 2)
+      fail("bench: stray responses not sent as planned");
+
     // A reset with the banks idle, then an access in its first cycle
     core_reset_in_traffic();
     wait_drain(3000);
@@ -1591,6 +1610,46 @@ module otr_tb;
     end_checks();
   endtask
 
+  // HELD RESPONSES AGAINST A STREAM
+  // One bank gets 48 requests of as many IDs and then two of each of four more IDs, reads and
+  // writes alike. The controller holds every answer until all are open and then answers newest
+  // first, one per cycle: the second requests of the four chains wait in the bank, their heads
+  // free them, and the 48 heads that follow stream through the same bank. Every response must
+  // still leave soon after its turn.
+  task automatic held_turns(int bank, int limit);
+    logic [10:0] ids[$];
+    longint      start;
+    int          requests;
+    requests = 56;
+    for (int i = 0; i < 52; i++)
+      ids.push_back(id_for(i, bank, random_below(4)));
+    mem_hold_reads = 1'b1;
+    mem_hold_writes = 1'b1;
+    mem_read_release = 0;
+    mem_write_release = 0;
+    mem_delay_min = 1;
+    mem_delay_max = 1;
+    for (int i = 0; i < requests; i++) begin
+      push_read(make_request(ids[i < 52 ? i : i - 4], 8'd0, 3'd5, BURST_INCR));
+      push_write(make_request(ids[i < 52 ? i : i - 4], 8'd0, 3'd5, BURST_INCR));
+    end
+    start = cycle;
+    while ((mem_open_reads < requests || mem_open_writes < requests) && cycle - start < 2000)
+      @(posedge clk);
+    if (mem_open_reads != requests || mem_open_writes != requests)
+      fail($sformatf("bench: %0d reads and %0d writes open at the controller, expected %0d of each", mem_open_reads,
+                     mem_open_writes, requests));
+    turn_wait_limit = limit;
+    mem_newest_first = 1'b1;
+    mem_read_release = requests;
+    mem_write_release = requests;
+    wait_drain(2000);
+    turn_wait_limit = 0;
+    mem_newest_first = 1'b0;
+    mem_hold_reads = 1'b0;
+    mem_hold_writes = 1'b0;
+  endtask
+
   // LATENCY
   task automatic test_latency();
     int request_max;
@@ -1629,6 +1688,14 @@ module otr_tb;
     $display("FIGURE release_latency_max_cycles %0d", release_max);
     if (request_max > 7 || release_max > 7)
       fail("latency over 7 cycles");
+
+    // Held responses must not starve behind a stream
+    max_r_turn_wait = 0;
+    max_b_turn_wait = 0;
+    for (int b = 0; b < BANKS; b++)
+      held_turns(b, 24);
+    $display("otr_tb: held responses against a stream, longest wait after the turn %0d cycles for R and %0d for B",
+             max_r_turn_wait, max_b_turn_wait);
     end_checks();
   endtask
 

@@ -302,6 +302,9 @@ package otr_tb_pkg;
   longint core_reset_fall_pclk = 0;
   longint last_activity = 0;
   int max_release_wait = 0;
+  int max_r_turn_wait = 0;
+  int max_b_turn_wait = 0;
+  int turn_wait_limit = 0;               // fail above this, 0 for no limit
   int max_read_tags_open = 0;
   int max_write_tags_open = 0;
   bit check_lock_okay = 1'b0;
