@@ -134,3 +134,39 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - not run
      - not routed
      - 13,430
+   * - otr_top
+     - first clock tree (BUFx12f/16f, M5 wire values), straps 1.6 um every 30 um (``otr_top_route.rst``)
+     - clock tree
+     - -19.7
+     - -142
+     - met (14,607 hold buffers)
+     - not run
+     - not routed
+     - not measured
+   * - otr_top
+     - straps 0.8 um every 15 um, first global route (``otr_top_route.rst``)
+     - global route
+     - +20.5
+     - 0
+     - met (8,185 more)
+     - 376, and 26,664 crosstalk buffers
+     - not routed
+     - not measured
+   * - otr_top
+     - crosstalk cures off, scan chains reordered by clock leaf (``otr_top_route.rst``)
+     - GDS
+     - +5.5 (global route), +16.1 (final report)
+     - 0
+     - met (7,799 and 3,599)
+     - 318
+     - 0
+     - 14,776
+   * - otr_top
+     - quota table on an ungated leaf, scan junction names without backslashes (``otr_top_route.rst``)
+     - GDS
+     - +14.8 (global route), +24.6 (final report)
+     - 0
+     - met (7,798 and 3,211)
+     - 306
+     - 0
+     - 14,700

@@ -156,6 +156,10 @@ proc ::otr::free_x {row taken x width} {
     if {$best eq ""} {
         error "otr_top CPU stages: no room in [$row getName]"
     }
+    # A cell far from its pin would stretch its bit's wire across the strip.
+    if {abs($best - $x) > [::otr::dbu 10.0]} {
+        error "otr_top CPU stages: the free site nearest [::otr::um $x] um in [$row getName] is [::otr::um [expr {abs($best - $x)}]] um away"
+    }
     return $best
 }
 
@@ -168,6 +172,24 @@ foreach centre [::otr::strap_centres] {
 }
 proc ::otr::row_cells_and_straps {row} {
     lsort -integer -index 0 [concat [::otr::row_cells $row] $::otr::strap_columns]
+}
+
+# Rows that cells of this width need so that each bit's cells fit beside its pin: the pins bunch between the
+# strap columns, so the densest run of 32 pins counts, not their mean pitch. Two rows more leave each row's cells
+# room to step aside at a strap column without pushing their row neighbours along (at the east edge one run was
+# pushed 94 um from its pins).
+proc ::otr::rows_needed {width xs} {
+    set xs [lsort -integer $xs]
+    set window [expr {min(32, [llength $xs] - 1)}]
+    set densest 0.0
+    for {set index 0} {$index + $window < [llength $xs]} {incr index} {
+        set span [expr {[lindex $xs [expr {$index + $window}]] - [lindex $xs $index]}]
+        set density [expr {double($window) / max($span, 1)}]
+        if {$density > $densest} {
+            set densest $density
+        }
+    }
+    expr {int(ceil($width * $densest)) + 3}
 }
 
 # STAGES
@@ -213,8 +235,7 @@ foreach {port edge strip} {
     foreach inst [lindex $groups 0 1] {
         incr group_width [[$inst getMaster] getWidth]
     }
-    set pitch [expr {([lindex $groups end 0] - [lindex $groups 0 0]) / ([llength $groups] - 1)}]
-    set row_count [expr {int(ceil(double($group_width) / $pitch)) + 1}]
+    set row_count [::otr::rows_needed $group_width [lmap item $groups {lindex $item 0}]]
     set rows [lrange [::otr::strip_rows [set ::otr::$strip] $edge] 0 [expr {$row_count - 1}]]
     if {[llength $rows] < $row_count} {
         error "otr_top CPU stages: $port needs $row_count rows in the $strip"
@@ -257,7 +278,7 @@ foreach {port edge strip} {
             }
         }
         set width [[[lindex $repeaters 0 1] getMaster] getWidth]
-        set row_count [expr {int(ceil(double($width) / $pitch)) + 1}]
+        set row_count [::otr::rows_needed $width [lmap item $repeaters {lindex $item 0}]]
         set rows [lmap item [lrange [lsort -integer -index 0 $rows] 0 [expr {$row_count - 1}]] {lindex $item 1}]
         if {[llength $rows] < $row_count} {
             error "otr_top CPU stages: $port repeaters need $row_count rows in the centre channel"

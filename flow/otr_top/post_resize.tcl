@@ -1,3 +1,18 @@
+# PORT NETS
+# Every port keeps the buffer that placement gave it. Left free, setup repair moved a gate's input from a port
+# buffer's output onto the port net itself (apb_pwdata[23] at the first sign-off), so the port nets are fixed.
+# The clock ports stay free for the tree builder.
+set block [ord::get_db_block]
+set fixed_ports 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+        incr fixed_ports
+    }
+}
+puts "otr_top port nets kept as placed: $fixed_ports"
+
 # REGIONS
 # The legalizer keeps every cell outside a group out of the group's region, so an inclusive region acts as a fence
 # for the others. Repair buffers that left their groups were packed into the rows just outside the regions (about
