@@ -71,8 +71,9 @@ Duties of the neighbours
 Hand-off
 --------
 
-We hand off these views of both levels, with every figure that depends on the
-abstract SRAM models marked as an estimate:
+We hand off these views, with every figure that depends on the abstract SRAM models
+marked as an estimate. ``make handoff`` collects them in ``build/handoff``. The top's
+own abstract and timing views are not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -83,13 +84,14 @@ abstract SRAM models marked as an estimate:
    * - GDS
      - bank and top layout, the top with the banks merged
    * - LEF
-     - abstract of the bank and of the top, pins and blockages
+     - abstract of the bank, pins and blockages, placeable R0 and MY
    * - Liberty
-     - timing views of the bank and the top at the slow and fast corners
+     - timing views of the bank at SS, TT and FF, each written in a session of
+       its own
    * - netlist
      - routed Verilog of each level
    * - SPEF
-     - extracted parasitics of each level at each corner
+     - parasitics extracted by the flow from each level's routing
    * - SDC
      - constraints of each level by mode (``func`` and ``shift``), with the
        port budgets above
