@@ -3,7 +3,7 @@ FLOW := $(MAKE) --no-print-directory -f tools/flow.mk
 SIGNOFF := signoff
 
 .PHONY: all test model function layout early floorplan-check flow-check equivalence checks bench mutants \
-  signoff handoff $(LEVELS) clean
+  flat-timing signoff handoff $(LEVELS) clean
 
 all: layout
 
@@ -63,6 +63,11 @@ flow-check: layout
 equivalence: layout
 	$(MAKE) --no-print-directory -f tools/equivalence.mk equivalence
 
+# Flat timing across both levels with the extracted parasitics, and the bank port budgets
+# in each of the eight placements. Run outside CI (about 25 minutes).
+flat-timing: layout
+	$(MAKE) --no-print-directory -f scripts/flat_timing.mk flat-timing flat-timing-case
+
 # HAND-OFF VIEWS
 # GDS, netlist and parasitics of both levels, the bank's abstract and timing views at
 # SS, TT and FF, the constraints by mode and the CPU bus pin order, in build/handoff.
@@ -85,7 +90,7 @@ signoff: layout
 	status=0; \
 	$(SIGNOFF) run signoff/otr_bank.toml || status=1; \
 	$(SIGNOFF) run signoff/otr_top.toml || status=1; \
-	$(MAKE) --no-print-directory -k floorplan-check flow-check equivalence checks || status=1; \
+	$(MAKE) --no-print-directory -k floorplan-check flow-check equivalence checks flat-timing || status=1; \
 	exit $$status
 
 clean:
