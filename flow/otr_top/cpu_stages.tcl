@@ -68,9 +68,10 @@ proc ::otr::launch_chain {flop} {
     return [list $cells $net]
 }
 
-# The drive 4 version of a buffer or inverter
+# The drive 8 version of a buffer or inverter. Each half of a bit's wire is about 190 um of M7, and at drive 4
+# three of the southbound bits reached 333 ps of slew at the repeater at sign-off, against the 320 ps limit.
 proc ::otr::size_up {inst} {
-    set name [regsub {x[0-9p]+(f?)_ASAP7} [[$inst getMaster] getName] {x4\1_ASAP7}]
+    set name [regsub {x[0-9p]+f?_ASAP7} [[$inst getMaster] getName] {x8_ASAP7}]
     set master [[ord::get_db] findMaster $name]
     if {$master ne "NULL"} {
         $inst swapMaster $master
@@ -80,7 +81,7 @@ proc ::otr::size_up {inst} {
 # A buffer of the given drive on a wire; the wire's loads move to its output
 proc ::otr::add_repeater {wire name like} {
     set block [ord::get_db_block]
-    set master_name [regsub {^[A-Z]+x[0-9p]+f?_} [[$like getMaster] getName] {BUFx4_}]
+    set master_name [regsub {^[A-Z]+x[0-9p]+f?_} [[$like getMaster] getName] {BUFx8_}]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
         error "otr_top CPU stages: no cell $master_name"

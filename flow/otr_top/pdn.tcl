@@ -20,20 +20,22 @@ add_pdn_stripe -grid top -layer M8 -width $::otr::strap_width -spacing $::otr::s
 add_pdn_stripe -grid top -layer M9 -width $::otr::strap_width -spacing $::otr::strap_width \
     -pitch $::otr::strap_pitch -offset [expr {$::otr::strap_offset - $::otr::core_llx}]
 
-# Cut pitches keep the stacked vias apart as the deck asks (V6 0.078 um, V8 0.114 um).
+# Cut pitches keep the stacked vias apart as the deck asks (V6 0.078 um, V8 0.114 um). The stacks' M6 and M7
+# pads take the size of the cut array, and the deck allows those layers 0.64 um at most across (M6.W.2, M7.W.2),
+# which the 0.8 um straps' arrays broke at 331 places, so the arrays are four cuts at most each way.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.12 0.12}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.12 0.12} -max_rows 4 -max_columns 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # BANKS
 # Each crossing of an M9 strap with a bank's M6 pin gets a via stack. Its M7 pad takes the tracks under the strap,
 # about a tenth of a bank column at this pitch, and the CPU buses keep off them.
 define_pdn_grid -macro -cells otr_bank -name bank -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch {0.12 0.12}
+add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch {0.12 0.12} -max_rows 4 -max_columns 4
 
 # QUOTA SRAM
 define_pdn_grid -macro -cells fakeregfile_64x64 -name sram -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.12 0.12}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.12 0.12} -max_rows 4 -max_columns 4
