@@ -170,3 +170,22 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - 306
      - 0
      - 14,700
+   * - otr_top
+     - whole sign-off, third run (``otr_top_signoff.rst``)
+     - GDS, sign-off
+     - +42.7 (flow), sign-off +44.5
+     - 0
+     - sign-off +7.7
+     - 0
+     - 0, deck 331 (M6.W.2, M7.W.2)
+     - 14,362
+   * - otr_top
+     - drive-8 CPU wire drivers, four-cut grid vias, fourth sign-off run (``otr_top_signoff.rst``)
+     - GDS, sign-off
+     - +17.3 (flow), sign-off +19.6
+     - 0
+     - sign-off +9.4
+     - not recorded
+     - 0, deck 0
+     - not recorded
+

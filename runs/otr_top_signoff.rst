@@ -84,6 +84,49 @@ Fixes after the third run (commit 35edad3):
   way, so the M6 and M7 pads stay within 0.64 um.
 - The sign-off's patience is doubled for the constraint audit.
 
+Fourth run (commit 35edad3, whole but for the audit)
+----------------------------------------------------
+
+::
+
+    PASS  slack        42 of 42 items passed
+    FAIL  electrical   slew/func/SS: 14 pins over; worst u_cpu_sb_south.q[190]$_DFF_P_/D
+                       0.3314 ns (at most 0.32), cpu_nb_in_repeater_251/A 0.3274 ns
+    FAIL  ir           drop/VDD: 9.5357 % (at most 2), 66.7 mV at u_quota.u_table.u_macro
+                       drop/VSS: 5.6271 % (at most 2), 39.4 mV at u_quota.u_table.u_macro
+    PASS  drc          3 of 3 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - third run (a14ef7f)
+     - fourth run (35edad3)
+   * - worst setup, func SS
+     - +33.7 ps (report), +44.5 ps (check)
+     - +19.6 ps (report), at a southbound CPU input flop
+   * - worst hold, FF
+     - +7.7 ps
+     - +9.4 ps
+   * - deck markers judged
+     - 331 (M6.W.2, M7.W.2)
+     - 0
+   * - slew over 320 ps at SS
+     - 3 pins, at most 333 ps
+     - 14 pins, at most 331 ps
+   * - IR drop, VDD and VSS
+     - 8.01%, 5.52%
+     - 9.54%, 5.63%
+
+Every other check that ran passed as before: bench, coverage, mutants, gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, LVS and power. The four-cut via
+arrays cleared the deck and cost 1.5 points of drop at the quota table. The drive-8 wire
+drivers did not bring the CPU wires under the slew limit: the far-end slew of 190 um of M7
+is set by the wire, so the next fix is a second repeater a bit, in the outer channels between
+the banks, whose rows are now kept to the spine. The constraint audit (clocks, sdc,
+constrained, exceptions) was still at 217 of 3,306 ports in its second pass after 50
+minutes, and the run was stopped there to leave the machine to the bank's whole run.
+
 Static drop
 -----------
 

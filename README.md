@@ -19,37 +19,45 @@ the integration notes in `doc/integration.rst` and the review table in
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full size at 909 ps,
-with `BANKS` = 8: the bank (20,965 cells and 8 macros) and the top (about 85,000 cells,
-the quota macro and eight banks, four R0 and four MY), both with no router violation.
-The RTL is frozen at commit 57f2267: later RTL changes need a reason from a report, a
-review or a failing test.
+with `BANKS` = 8: the bank (20,965 cells and 8 macros) and the top (86,245 cells, the
+quota macro and eight banks, four R0 and four MY), both with no router violation. The RTL
+is frozen at commit 57f2267: later RTL changes need a reason from a report, a review or a
+failing test.
 
-- The bank's static IR drop now meets its 1.0% share (0.92% VDD, 0.94% VSS, est.) with
-  the top's straps every 15 um. Its last whole sign-off run is OPEN and predates that
-  change; the bank-level mutant score (25 of 30, 83.3%, against 85%) stays pending,
-  because none of the five survivors changes what the ports see.
-- The top's first whole sign-off runs found a quota-table clock behind a clock gate, a
-  net name that broke the parasitics, ten CPU-bus flops placed 100 um from their pins and
-  a port without its buffer, all fixed in the layout scripts. On the layout before the
-  last of these fixes, sign-off's slack check passed in both modes at SS and FF (setup
-  +33.7 ps, hold +7.1 ps, est.) and the bench passed on the routed netlist. The whole run
-  on the current layout is in progress and not yet recorded.
-- Each routed netlist is proved equal to its RTL, each level's scan chains shift
-  correctly in simulation on the routed netlists, and the routed flow of each level has
-  no unconstrained endpoint, unmatched constraint, illegal macro, unconnected supply,
-  unrouted net, router violation or negative slack.
-- Flat timing across both levels with extracted parasitics has not been run yet, and the
-  top's IR drop has not been measured.
+What passes, in the top's last whole sign-off run (`runs/otr_top_signoff.rst`): setup and
+hold in both modes at SS, TT and FF with the extracted parasitics and 5% OCV, the bench on
+the RTL and on the routed netlist, coverage, mutants, equivalence with the synthesized
+netlist and the RTL, structure, crossings, placement, macros, grid, routing and LVS. The
+project's own checks pass at both levels: each routed netlist is proved equal to its RTL,
+every scan chain shifts in simulation on the routed netlists, no control output is unknown
+after reset, the SLVT share is 0%, the latency to every bank is 6 cycles, and the routed
+flows have no unconstrained endpoint, unmatched constraint, illegal macro, unconnected
+supply, unrouted net, router violation or negative slack. Flat timing across both levels
+meets setup and hold in both modes.
 
-The figures below come from the runs recorded in `runs/`. The bank's layout figures are
-from commit 627138a, its IR drop from commit 24e75e2, the top's layout figures from
-commit a14ef7f, the testbench's rates and latencies from commit a49789c and the bank
-mutants from commit a82147e.
+What is open, each with its figure in `signoff/pending`:
+
+- The top's static IR drop: 9.5% on VDD at the quota table and 5.6% on VSS, against the
+  top's 2% share. The bank's own drop meets its 1.0% share.
+- 14 pins of the CPU pass-through wires over the 320 ps slew limit at SS (at most 331 ps):
+  each half of a bit's wire is about 190 um of M7 with no repeater over the bank column.
+- The bank port budgets in the top's placements: flat timing meets slack, but 4,851 bank
+  pins fall outside the budget windows (`scripts/flat_timing.py`).
+- The bank-level mutant score (25 of 30, 83.3%, against 85%); the survivors change nothing
+  at the ports.
+- The top's deck, constraint audit, levels and record checks, as the last run left them
+  (`runs/otr_top_signoff.rst`).
+
+The figures below come from the runs recorded in `runs/`. The top's layout and sign-off
+figures are from commit 35edad3 unless the run record names another, the bank's layout from
+commit 627138a and its IR drop from commit 24e75e2, flat timing from the layout of commit
+a14ef7f, the testbench's rates and latencies from commit a49789c and the bank mutants from
+commit a82147e.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps | bank: setup +29.8 ps (sign-off, est.); top: setup +30.2 ps (flow's final report, est.) | `runs/otr_bank_signoff.rst`, `runs/otr_top_route.rst` |
-| hold at FF | >= 0 | bank +11.0 ps (sign-off, est.); top met with 10 ps margin in the flow (est.) | `runs/otr_bank_signoff.rst`, `runs/otr_top_route.rst` |
+| core clock, SS 0.63 V 100 C | 909 ps | bank: setup +29.8 ps (sign-off, est.); top: setup +44.5 ps (sign-off on a14ef7f, est.); flat: +24.5 ps (est.) | `runs/otr_bank_signoff.rst`, `runs/otr_top_signoff.rst` |
+| hold at FF | >= 0 | bank +11.0 ps; top +7.7 ps (sign-off on a14ef7f); flat +9.4 ps (all est.) | as above |
 | sustained rate, AR / AW / R / W | >= 0.98 per cycle | 1.000 / 1.000 / 0.999 / 1.000 | `+test=workload` |
 | one bank or pair alone, R | >= 0.98 per cycle | 1.000 | `+test=spaced` |
 | request latency, any bank | <= 7 cycles | 6 in every bank | `+test=latency` |
@@ -57,18 +65,17 @@ mutants from commit a82147e.
 | SLVT share | <= 25% | 0% at both levels | `scripts/check_slvt.py` on the routed levels |
 | bank starting utilization | 62% | 61.9% at the floorplan | `runs/otr_bank_route.rst` |
 | channels between banks | <= 10 um | 8.0 um, 9.9 um at the centre | `scripts/check_floorplan.py` |
-| bank clock-pin slew at TT | <= 60 ps | 34.2 ps | `runs/otr_bank_signoff.rst` |
+| clock-pin slew at TT | <= 60 ps | bank 34.2 ps; top: the audit did not finish | `runs/otr_bank_signoff.rst` |
 | static IR drop, bank share | <= 1.0% | 0.92% VDD, 0.94% VSS (est.) | `runs/otr_bank_ir.rst` |
-| static IR drop, top share | <= 2.0% | not yet measured | |
-| size | about 275,000 cells | about 253,000 routed (8 x 20,965 + 85,000) | `runs/otr_top_route.rst` |
-| mutants caught, top bench | 85% of 30, 70% of 20 | passes | `signoff run --only mutants` |
-| mutants caught, bank | 85% of 30, 70% of 20 | 83.3% (25 of 30), 95% (19 of 20); pending | `signoff/pending` |
-| coverage of lines and branches | 90% | passes | `signoff run --only coverage` |
+| static IR drop, top share | <= 2.0% | 9.5% VDD, 5.6% VSS (est.), open | `runs/otr_top_signoff.rst` |
+| bank port budgets in all placements | inside the windows | 4,851 pins outside (flat timing), open | `signoff/pending` |
+| size | about 275,000 cells | about 254,000 routed (8 x 20,965 + 86,245) | `runs/otr_top_route.rst` |
+| mutants caught, top bench | 85% of 30, 70% of 20 | 90%, 85% | `runs/otr_top_signoff.rst` |
+| mutants caught, bank | 85% of 30, 70% of 20 | 83.3% (25 of 30), 95% (19 of 20), open | `signoff/pending` |
+| coverage of lines and branches | 90% | 99.9% lines, 98.6% branches at the top | `runs/otr_top_signoff.rst` |
 
 Figures marked (est.) rest on the abstract SRAM models, whose timing view is typical
 only, and are estimates.
-
-Open items stand in `signoff/pending` with their figures.
 
 ## Building and testing
 
