@@ -173,10 +173,10 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
    * - otr_top
      - whole sign-off, third run (``otr_top_signoff.rst``)
      - GDS, sign-off
-     - +42.7 (flow), sign-off +44.5
+     - +30.2 (flow), sign-off +44.5
      - 0
      - sign-off +7.7
-     - 0
+     - not recorded
      - 0, deck 331 (M6.W.2, M7.W.2)
      - 14,362
    * - otr_top
