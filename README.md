@@ -24,10 +24,10 @@ quota macro and eight banks, four R0 and four MY), both with no router violation
 is frozen at commit 57f2267: later RTL changes need a reason from a report, a review or a
 failing test.
 
-What passes, in the top's last whole sign-off run (`runs/otr_top_signoff.rst`): setup and
-hold in both modes at SS, TT and FF with the extracted parasitics and 5% OCV, the bench on
-the RTL and on the routed netlist, coverage, mutants, equivalence with the synthesized
-netlist and the RTL, structure, crossings, placement, macros, grid, routing and LVS. The
+What passes, in the top's last sign-off run (`runs/otr_top_signoff.rst`): setup and hold in
+both modes at SS, TT and FF with the extracted parasitics and 5% OCV, the bench on the RTL
+and on the routed netlist, coverage, mutants, equivalence with the synthesized netlist and
+the RTL, structure, crossings, placement, macros, grid, routing, the deck and LVS. The
 project's own checks pass at both levels: each routed netlist is proved equal to its RTL,
 every scan chain shifts in simulation on the routed netlists, no control output is unknown
 after reset, the SLVT share is 0%, the latency to every bank is 6 cycles, and the routed
@@ -45,8 +45,9 @@ What is open, each with its figure in `signoff/pending`:
   pins fall outside the budget windows (`scripts/flat_timing.py`).
 - The bank-level mutant score (25 of 30, 83.3%, against 85%); the survivors change nothing
   at the ports.
-- The top's deck, constraint audit, levels and record checks, as the last run left them
-  (`runs/otr_top_signoff.rst`).
+- The top's constraint audit (clocks, sdc, constrained, exceptions) had not ended after
+  50 minutes and was stopped; the top's levels and record checks, which need a whole bank
+  run on the current bank GDS and a recorded whole top run (`runs/otr_top_signoff.rst`).
 
 The figures below come from the runs recorded in `runs/`. The top's layout and sign-off
 figures are from commit 35edad3 unless the run record names another, the bank's layout from
@@ -56,8 +57,8 @@ commit a82147e.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps | bank: setup +29.8 ps (sign-off, est.); top: setup +44.5 ps (sign-off on a14ef7f, est.); flat: +24.5 ps (est.) | `runs/otr_bank_signoff.rst`, `runs/otr_top_signoff.rst` |
-| hold at FF | >= 0 | bank +11.0 ps; top +7.7 ps (sign-off on a14ef7f); flat +9.4 ps (all est.) | as above |
+| core clock, SS 0.63 V 100 C | 909 ps | bank: setup +29.8 ps (sign-off, est.); top: setup +19.6 ps (sign-off, est.); flat, on a14ef7f: +24.5 ps (est.) | `runs/otr_bank_signoff.rst`, `runs/otr_top_signoff.rst` |
+| hold at FF | >= 0 | bank +11.0 ps; top +9.4 ps (sign-off); flat, on a14ef7f, +9.4 ps (all est.) | as above |
 | sustained rate, AR / AW / R / W | >= 0.98 per cycle | 1.000 / 1.000 / 0.999 / 1.000 | `+test=workload` |
 | one bank or pair alone, R | >= 0.98 per cycle | 1.000 | `+test=spaced` |
 | request latency, any bank | <= 7 cycles | 6 in every bank | `+test=latency` |
