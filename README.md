@@ -89,7 +89,8 @@ the mutant check at the top, takes both levels through routing to GDS (the bank 
 since the top places its views), runs the early sign-off on each placed level, the
 floorplan rules, the routed-flow check against the pending list, the equivalence of each
 routed netlist with its RTL, and the project's own checks (four-state run, scan shift,
-SLVT share, latency per bank). Other targets:
+SLVT share, latency per bank). A clean run with an empty HOME took 52 minutes on this
+15-core machine at commit 35edad3, beside a sign-off run. Other targets:
 
 | target | what it does |
 |---|---|
@@ -97,6 +98,7 @@ SLVT share, latency per bank). Other targets:
 | `make otr_bank`, `make otr_top` | synthesis and layout of one level |
 | `make early` | `signoff run --early` on each placed level |
 | `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, and the project's checks (outside CI) |
+| `make flat-timing` | flat timing of both levels and the bank port budgets in every placement (outside CI, about 25 minutes) |
 | `make handoff` | GDS, netlists, SPEF, the bank's LEF and Liberty, SDC and the CPU bus pin order in `build/handoff` |
 
 `build/` is the output folder. It may be a link to a cache folder; every result
