@@ -95,3 +95,20 @@ is 1.12% (VDD) and 1.11% (VSS). The drop and its fixes are in ``otr_bank_ir.rst`
 
 Not checked here: flat timing across both levels, and the bank's views against
 the top, which the top's own runs judge.
+
+Fourth whole run (commit c880b01)
+---------------------------------
+
+With the top's straps every 15 um in the bank's feed points and the bench's new checks, the
+whole run on the same routed bank ended::
+
+    OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+    PASS  ir           2 of 2 items passed
+    FAIL  record       fail power_mw: 19.087, recorded as 66.397 (within 1.33)
+    SIGNOFF FAIL otr_bank (not signed off): 26 passed; failed: record; open: mutants
+
+Setup is +29.8 ps and hold +11.0 ps, as before. The recorded power was that of the first run,
+when sign-off still read the register files' Liberty with its clock energy; a partial run
+(``--only power --record``) renewed it to 19.1 mW, so the bank's next whole run ends OPEN on
+the mutant score alone. The deck, LVS, the constraint audit and every timing check passed.
+

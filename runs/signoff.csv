@@ -12,7 +12,7 @@ otr_bank,excepted_endpoints,0
 otr_bank,exceptions,4
 otr_bank,hold_slack_ns,0.010996
 otr_bank,period_ns,0.909
-otr_bank,power_mw,66.3968
+otr_bank,power_mw,19.0874
 otr_bank,setup_slack_ns,0.029772
 otr_bank,synth_cells,17979
 otr_bank,timed_endpoints,17954

@@ -24,6 +24,10 @@ quota macro and eight banks, four R0 and four MY), both with no router violation
 is frozen at commit 57f2267: later RTL changes need a reason from a report, a review or a
 failing test.
 
+The bank's last whole sign-off run (`runs/otr_bank_signoff.rst`) passed every check, its
+1.0% IR-drop share included, except the mutant score, which is pending, and the record of
+its power figure, which a partial run then renewed.
+
 What passes, in the top's last sign-off run (`runs/otr_top_signoff.rst`): setup and hold in
 both modes at SS, TT and FF with the extracted parasitics and 5% OCV, the bench on the RTL
 and on the routed netlist, coverage, mutants, equivalence with the synthesized netlist and
