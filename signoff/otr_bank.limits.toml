@@ -32,3 +32,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at the 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8300

@@ -105,3 +105,15 @@ max = 7
 [[goal]]
 figure = "bench_release_latency_max_cycles"
 max = 7
+
+# Outline: eight banks at 62%, channels of at most 10 um, the spine and the two strips
+[[goal]]
+figure = "die_area_um2"
+max = 110000
+
+# The outline is about 1.6 times as tall as it is wide
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.5
+max = 1.7
