@@ -46,50 +46,58 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10.0 [all_outputs]
 
 # PORT BUDGETS
-# The bank's ports are registered on both sides of the boundary. Each side of the
-# channel gets 40% of the period, so the same budget holds in every placement.
-# An input arrives no earlier than a tap register's clock-to-output at the fast
-# corner, and the top's registers ask no hold time of the bank's outputs.
+# The bank's ports are registered on both sides of the boundary, so each
+# interface gets one split of the period that holds in all eight placements.
+# The figures are the specification's budget table (ns after the mean clock
+# arrival in func); shift keeps 40% of its period on every port.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_max [expr {round(0.4 * $clock_period)}]
-set output_max [expr {round(0.4 * $clock_period)}]
-set input_min 20.0
-set output_min 0.0
 
-proc bank_inputs {ports} {
-  upvar outside outside input_max input_max input_min input_min
-  set_input_delay {*}$outside -max $input_max [get_ports $ports]
-  set_input_delay {*}$outside -min $input_min [get_ports $ports]
+proc bank_inputs {ports late early} {
+  upvar outside outside timing_mode timing_mode
+  if {$timing_mode eq "shift"} {
+    set late 4.0
+  }
+  set_input_delay {*}$outside -max [expr {1000.0 * $late}] [get_ports $ports]
+  set_input_delay {*}$outside -min [expr {1000.0 * $early}] [get_ports $ports]
 }
 
-proc bank_outputs {ports} {
-  upvar outside outside output_max output_max output_min output_min
-  set_output_delay {*}$outside -max $output_max [get_ports $ports]
-  set_output_delay {*}$outside -min $output_min [get_ports $ports]
+proc bank_outputs {ports late early} {
+  upvar outside outside timing_mode timing_mode
+  if {$timing_mode eq "shift"} {
+    set late 4.0
+    set early 0.0
+  }
+  set_output_delay {*}$outside -max [expr {1000.0 * $late}] [get_ports $ports]
+  set_output_delay {*}$outside -min [expr {1000.0 * $early}] [get_ports $ports]
 }
 
 # Requests (the slot bits go straight to the tail table's read address)
-bank_inputs {ar_req_valid ar_req_id[*] ar_req_len ar_req_final aw_req_valid aw_req_id[*]}
+bank_inputs {ar_req_valid aw_req_valid} 0.37 0.020
+bank_inputs {ar_req_id[*] ar_req_len ar_req_final aw_req_id[*]} 0.50 0.020
 
 # Tags
-bank_outputs {ar_tag_valid ar_tag[*] aw_tag_valid aw_tag[*]}
+bank_outputs {ar_tag_valid ar_tag[*] aw_tag_valid aw_tag[*]} 0.39 0.0
 
 # Credits
-bank_outputs {ar_credit aw_credit}
-bank_inputs {r_rsp_credit b_rsp_credit}
+bank_outputs {ar_credit aw_credit} 0.31 0.0
+bank_inputs {r_rsp_credit b_rsp_credit} 0.56 0.020
 
 # Returns
-bank_inputs {r_ret_valid r_ret_tag[*] r_ret_data[*] r_ret_resp[*]}
-bank_inputs {b_ret_valid b_ret_tag[*] b_ret_resp[*]}
+bank_inputs {r_ret_valid b_ret_valid} 0.52 0.020
+bank_inputs {r_ret_tag[*] r_ret_data[*] r_ret_resp[*] b_ret_tag[*] b_ret_resp[*]} 0.50 0.020
 
-# Responses
-bank_outputs {r_rsp_valid r_rsp_id[*] r_rsp_data[*] r_rsp_resp[*] r_rsp_last}
-bank_outputs {b_rsp_valid b_rsp_id[*] b_rsp_resp[*]}
+# Responses (the taps ask hold past the edge at the payload)
+bank_outputs {r_rsp_valid} 0.65 -0.040
+bank_outputs {r_rsp_id[*] r_rsp_data[*] r_rsp_resp[*] r_rsp_last} 0.32 -0.040
+bank_outputs {b_rsp_valid} 0.58 -0.040
+bank_outputs {b_rsp_id[*] b_rsp_resp[*]} 0.34 -0.040
 
 # Status
-bank_outputs {stray_r stray_b ready}
+bank_outputs {stray_r stray_b ready} 0.30 -0.020
 
 # Reset and scan
-bank_inputs {rst_n scan_en scan_mode scan_in[*]}
-bank_outputs {scan_out[*]}
+bank_inputs {rst_n} 0.44 0.020
+bank_inputs {scan_in[*]} 0.70 0.020
+bank_inputs {scan_en scan_mode} 0.37 0.020
+bank_outputs {scan_out[*]} 0.63 0.0

@@ -488,22 +488,34 @@ Floorplan
 Bank
 ~~~~
 
-The bank holds about 3,000 um\ :sup:`2` of cells (30,000 at about 0.1 um\ :sup:`2`)
-and 2,154 um\ :sup:`2` of macros (six 8.36 x 33.6 um and two 8.36 x 28.0 um). At
-the 62% starting utilization, counted on the core with the macros, that needs
-(3,000 + 2,154) / 0.62 = 8,310 um\ :sup:`2`, so the bank is about 90 um wide and
-92 um tall.
+The bank holds about 2,770 um\ :sup:`2` of cells after the scan swap and
+2,154 um\ :sup:`2` of macros (six 8.36 x 33.6 um and two 8.36 x 28.0 um). At the
+62% starting utilization, counted on the core with the macros, that needs
+(2,770 + 2,154) / 0.62 = 7,940 um\ :sup:`2` of core. Its shape follows from the
+top's outline, which must be 1.6 times as tall as it is wide. With a core of
+*w* x *h* and 0.54 um die margins, the top is 2 (*w* + 1.08) + 82 um wide (the
+spine and the top's margins) and 4 (*h* + 1.08) + 52 um tall (three channels, two
+strips and the margins). Setting the height to 1.6 times the width at
+*w* *h* = 7,940 gives *w* = 88.1 um and *h* = 90.1 um, so the bank's core is
+drawn at a height of 1.02 times its width, 88.3 x 90.2 um, and the die is
+89.4 x 91.3 um (8,160 um\ :sup:`2`).
 
 * Every pin is on the spine edge, on M4 and M6, grouped by interface in the order
   of the spine taps, with the clock pin at the middle. The same order serves both
-  orientations. About 630 signal pins fit in the 92 um edge at every second
-  track of M4 (0.096 um) and M6 (0.128 um), about 1,670 places.
-* The macros have every pin on one long edge on M4 and block M1 to M4. They sit
-  as four facing pairs in one row along the bank's north edge, about 83 um of
-  the width and 33.6 um tall. Each pair shares one channel of about 4 um for pin
-  escape and hold buffers, which opens south into the logic, and the escaping
-  nets continue on M5 over the macros. The data macros are the pairs nearest the
-  spine edge, the tail and tag tables the pairs beside the tag-chain logic.
+  orientations. About 630 signal pins fit in the 91 um edge at every second
+  track of M4 (0.096 um) and M6 (0.128 um), about 1,650 places.
+* The macros have every pin on one long edge on M4 and block M1 to M4. They
+  stand as four facing pairs, each sharing one channel for pin escape and hold
+  buffers that opens into the logic, and the escaping nets continue on M5 over
+  the macros. The tail pair and the two data pairs form a row along the north
+  edge, 70 um of the width and 33.6 um tall, with the data pairs nearest the
+  spine edge. The 18 um left between the row and the pin edge holds the return
+  and response registers. The tag pair stands in the south-west corner, with its
+  channel opening north, so that the tag-chain logic lies between the tail and
+  tag tables. Eight macros in one row would need 96 um of width.
+* The tail and tag pairs' channels are 4.32 um wide and the data pairs' 6.48 um,
+  because those carry the read data of two macros to the output registers. The
+  congestion run that set these widths is in the run records.
 * Layers M1 to M6. Supply on M1 and M2 rails and M5 and M6 straps, with pins on
   M6. The macros' M4 supply bars join the M5 straps.
 
@@ -518,14 +530,17 @@ Top
      - size
      - from
    * - width
-     - 90 + 80 + 90 = 260 um
-     - two bank columns and the spine
+     - 89.4 + 80 + 89.4 + 2 = 261 um
+     - two bank columns, the spine and the margins
    * - height
-     - 4 x 92 + 3 x 8 + 2 x 12 = 416 um
-     - four banks, three channels, two strips
+     - 4 x 91.3 + 2 x 8 + 10 + 2 x 12 + 2 = 417 um
+     - four banks, two channels of 8 um, the centre channel, two strips and the margins
    * - aspect
-     - 416 / 260 = 1.6
-     -
+     - 417 / 261 = 1.60
+     - the outline's limit is 1.5 to 1.7
+   * - area
+     - 108,800 um\ :sup:`2`
+     - the limit is 110,000 um\ :sup:`2`
 
 * Two bank columns of four banks, with plain channels of 8 um between banks (the
   limit is 10 um). West banks are placed R0 and east banks MY, so every bank's
@@ -601,6 +616,157 @@ reordered after the tree is built so that flops on one leaf follow each other. A
 shift path between two leaves carries the skew and derate of both branches, and
 reordering cut those links from about 17,000 to 2,000 and the hold buffers by
 about half.
+
+Bank port budgets
+-----------------
+
+Every bank port is registered on both sides of the boundary, by a flop in the
+bank and by a tap or port register in the top, so the path across a port is one
+register-to-register path of one clock. Its 909 ps, less the 27 ps of setup
+uncertainty, are split between the bank (inside) and the top (outside). One
+split for each interface must hold in all eight placements, R0 and MY, at every
+latitude of the spine.
+
+The split is taken from the boundary paths that flat timing measured on the
+routed levels of the previous outline (96 x 85 um banks), in all eight
+placements, at SS in ``func``. For an input, the
+outside is the latest arrival at the bank pin after the bank's mean clock
+arrival at its registers, and the inside is what is left of the path to the
+capturing register. For an output, the outside is the time from the pin to the
+next edge at the top's register, counted to the bank's mean clock and less the
+setup uncertainty. Each budget is the largest outside figure of its interface
+plus 40 ps, rounded up to 10 ps. The 40 ps cover the spread that a new outline
+and the balancing of the top's tree bring to the spine wires and to the top
+registers' clock. The inside then keeps 882 ps less the budget, which the
+largest inside figure must fit. The valid of each response interface gets its
+own budget, since it passes the taps' arbitration, while its payload goes
+straight to a register. The read response payload is the one interface whose
+measured inside (273 ps) does not fit what is left (242 ps at a 0.32 ns
+payload budget, 232 ps at the valid's). The bank's own timing closes it by
+placing the R output register nearer the pin edge.
+
+Hold windows cover what the taps ask. Inputs arrive no earlier than 20 ps after
+the mean, 15 ps inside the earliest measured arrival (35 ps at FF). The response
+taps asked up to 21 ps of hold at the bank's outputs (at SS, with the top's
+registers clocked late), so the response outputs must hold 40 ps past the
+mean clock, and the status outputs 20 ps. In ``shift`` every port keeps 40% of
+the 10 ns period, and a bank scan pin that a top scan port drives directly is
+judged once, at the top port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 6 12 12 18
+
+   * - interface
+     - pins
+     - dir
+     - outside measured (ns)
+     - inside measured (ns)
+     - window in ``func`` (ns)
+   * - requests, valid
+     - ``ar_req_valid``, ``aw_req_valid``
+     - in
+     - 0.328
+     - 0.329
+     - 0.020 to 0.37
+   * - requests, payload
+     - ``ar_req_id``, ``ar_req_len``, ``ar_req_final``, ``aw_req_id``
+     - in
+     - 0.456
+     - 0.304
+     - 0.020 to 0.50
+   * - tags
+     - ``ar_tag``, ``ar_tag_valid``, ``aw_tag``, ``aw_tag_valid``
+     - out
+     - 0.350
+     - 0.289
+     - 0 to 0.39
+   * - request credits
+     - ``ar_credit``, ``aw_credit``
+     - out
+     - 0.268
+     - 0.244
+     - 0 to 0.31
+   * - response credits
+     - ``r_rsp_credit``, ``b_rsp_credit``
+     - in
+     - 0.516
+     - 0.133
+     - 0.020 to 0.56
+   * - returns, valid
+     - ``r_ret_valid``, ``b_ret_valid``
+     - in
+     - 0.473
+     - 0.336
+     - 0.020 to 0.52
+   * - returns, payload
+     - ``r_ret_tag``, ``r_ret_data``, ``r_ret_resp``, ``b_ret_tag``, ``b_ret_resp``
+     - in
+     - 0.461
+     - 0.184
+     - 0.020 to 0.50
+   * - read responses, valid
+     - ``r_rsp_valid``
+     - out
+     - 0.609
+     - 0.210
+     - -0.040 to 0.65
+   * - read responses, payload
+     - ``r_rsp_id``, ``r_rsp_data``, ``r_rsp_resp``, ``r_rsp_last``
+     - out
+     - 0.279
+     - 0.273
+     - -0.040 to 0.32
+   * - write responses, valid
+     - ``b_rsp_valid``
+     - out
+     - 0.540
+     - 0.225
+     - -0.040 to 0.58
+   * - write responses, payload
+     - ``b_rsp_id``, ``b_rsp_resp``
+     - out
+     - 0.294
+     - 0.260
+     - -0.040 to 0.34
+   * - status
+     - ``stray_r``, ``stray_b``, ``ready``
+     - out
+     - 0.256
+     - 0.439
+     - -0.020 to 0.30
+   * - reset
+     - ``rst_n``
+     - in
+     - 0.400
+     - 0.403
+     - 0.020 to 0.44
+   * - scan
+     - ``scan_in``
+     - in
+     - 0.658
+     - 0.120
+     - 0.020 to 0.70
+   * - scan
+     - ``scan_out``
+     - out
+     - 0.586
+     - 0.202
+     - 0 to 0.63
+   * - scan
+     - ``scan_en``, ``scan_mode``
+     - in
+     - held by case analysis
+     - 
+     - 0.020 to 0.37
+
+The windows are counted from the bank's mean clock arrival. For an input, the
+window gives the earliest and the latest arrival. For an output, its end is the
+share of the cycle that the outside takes and its start, where negative, the hold
+time that the outside may ask past the mean edge. The bank's constraints set
+these figures as input and output delays, and its sign-off configuration holds
+them as the port budgets. Flat timing judges every bank pin of every placement
+against them, setup and hold, in both modes at SS and FF.
 
 Verification
 ------------

@@ -32,15 +32,184 @@ name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 lib = { slow = "$build/signoff_libs/fakeregfile_64x64.lib", typical = "$build/signoff_libs/fakeregfile_64x64.lib", fast = "$build/signoff_libs/fakeregfile_64x64.lib" }
 
-# The bank's ports are registered on both sides, and each side of the channel
-# gets 40% of the period, so one budget holds in every placement.
+# PORT BUDGETS
+# The bank's ports are registered on both sides of the boundary, and each
+# interface has its own split of the period, derived in the specification's
+# budget table from the boundary paths of all eight placements. The first entry
+# holds every port to the shortest window, and the named ones widen the outside's
+# share where the top needs it. The scan enables keep the first entry's window.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.020, 0.364]
-output_ns = [0.0, 0.364]
+input_ns = [0.020, 0.37]
+output_ns = [0.0, 0.30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "ar_req_valid"
+modes = ["func"]
+input_ns = [0.020, 0.37]
+
+[[timing.port]]
+name = "aw_req_valid"
+modes = ["func"]
+input_ns = [0.020, 0.37]
+
+[[timing.port]]
+name = "ar_req_id*"
+modes = ["func"]
+input_ns = [0.020, 0.50]
+
+[[timing.port]]
+name = "ar_req_len"
+modes = ["func"]
+input_ns = [0.020, 0.50]
+
+[[timing.port]]
+name = "ar_req_final"
+modes = ["func"]
+input_ns = [0.020, 0.50]
+
+[[timing.port]]
+name = "aw_req_id*"
+modes = ["func"]
+input_ns = [0.020, 0.50]
+
+[[timing.port]]
+name = "ar_tag*"
+modes = ["func"]
+output_ns = [0.000, 0.39]
+
+[[timing.port]]
+name = "aw_tag*"
+modes = ["func"]
+output_ns = [0.000, 0.39]
+
+[[timing.port]]
+name = "ar_credit"
+modes = ["func"]
+output_ns = [0.000, 0.31]
+
+[[timing.port]]
+name = "aw_credit"
+modes = ["func"]
+output_ns = [0.000, 0.31]
+
+[[timing.port]]
+name = "r_rsp_credit"
+modes = ["func"]
+input_ns = [0.020, 0.56]
+
+[[timing.port]]
+name = "b_rsp_credit"
+modes = ["func"]
+input_ns = [0.020, 0.56]
+
+[[timing.port]]
+name = "r_ret_valid"
+modes = ["func"]
+input_ns = [0.020, 0.52]
+
+[[timing.port]]
+name = "b_ret_valid"
+modes = ["func"]
+input_ns = [0.020, 0.52]
+
+[[timing.port]]
+name = "r_ret_tag*"
+modes = ["func"]
+input_ns = [0.020, 0.50]
+
+[[timing.port]]
+name = "r_ret_data*"
+modes = ["func"]
+input_ns = [0.020, 0.50]
+
+[[timing.port]]
+name = "r_ret_resp*"
+modes = ["func"]
+input_ns = [0.020, 0.50]
+
+[[timing.port]]
+name = "b_ret_tag*"
+modes = ["func"]
+input_ns = [0.020, 0.50]
+
+[[timing.port]]
+name = "b_ret_resp*"
+modes = ["func"]
+input_ns = [0.020, 0.50]
+
+[[timing.port]]
+name = "r_rsp_valid"
+modes = ["func"]
+output_ns = [-0.040, 0.65]
+
+[[timing.port]]
+name = "r_rsp_id*"
+modes = ["func"]
+output_ns = [-0.040, 0.32]
+
+[[timing.port]]
+name = "r_rsp_data*"
+modes = ["func"]
+output_ns = [-0.040, 0.32]
+
+[[timing.port]]
+name = "r_rsp_resp*"
+modes = ["func"]
+output_ns = [-0.040, 0.32]
+
+[[timing.port]]
+name = "r_rsp_last"
+modes = ["func"]
+output_ns = [-0.040, 0.32]
+
+[[timing.port]]
+name = "b_rsp_valid"
+modes = ["func"]
+output_ns = [-0.040, 0.58]
+
+[[timing.port]]
+name = "b_rsp_id*"
+modes = ["func"]
+output_ns = [-0.040, 0.34]
+
+[[timing.port]]
+name = "b_rsp_resp*"
+modes = ["func"]
+output_ns = [-0.040, 0.34]
+
+[[timing.port]]
+name = "stray_r"
+modes = ["func"]
+output_ns = [-0.020, 0.30]
+
+[[timing.port]]
+name = "stray_b"
+modes = ["func"]
+output_ns = [-0.020, 0.30]
+
+[[timing.port]]
+name = "ready"
+modes = ["func"]
+output_ns = [-0.020, 0.30]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.020, 0.44]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.020, 0.70]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.000, 0.63]
 
 [[timing.port]]
 name = "*"

@@ -33,14 +33,19 @@ export GDS_ALLOW_EMPTY = fake.*
 export SIGNOFF_POWERLESS_LIBS = $(REGISTER_FILE_LIBS)
 
 # FLOORPLAN
-# The core is sized in the floorplan hook from the netlist's area.
+# The core is sized in the floorplan hook from the netlist's area. Its height over
+# width makes the top 1.6 times as tall as it is wide, with two columns of banks
+# beside the spine and four banks, their channels and the strips in each column.
 export CORE_TARGET_UTILIZATION = 62
+export BANK_CORE_ASPECT = 1.02
 export BANK_DIE_MARGIN = 0.54
 export BANK_WEST_MARGIN = 0.54
 export BANK_EAST_MARGIN = 3.24
-# Pin channel of each macro pair, west to east. The data pairs' channels carry
-# the read data of two macros down to the output registers and are wider.
-export BANK_PAIR_CHANNELS = 4.32 4.32 6.48 6.48
+# Pin channel of each macro pair, west to east: tail and data pairs in the north
+# row, the tag pair in the south row. The data pairs' channels carry the read
+# data of two macros down to the output registers and are wider.
+export BANK_NORTH_CHANNELS = 4.32 6.48 6.48
+export BANK_SOUTH_CHANNELS = 4.32
 export BANK_PAIR_GAP = 0.864
 export PLACE_SITE = asap7sc7p5t
 export MIN_ROUTING_LAYER = M2

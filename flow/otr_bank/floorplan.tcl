@@ -1,6 +1,7 @@
-# The eight register files stand in one row along the north edge, as four pairs
-# that face each other across a pin channel. The row sets the core's width, and
-# the height follows from the area at the target utilization.
+# The register files stand as pairs that face each other across a pin channel:
+# the tail and data pairs in a row along the north edge, the tag pair in the
+# south-west corner. The core's area follows from the target utilization and its
+# shape from the top's outline.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -41,20 +42,30 @@ if {[llength $macro_widths] != 8} {
 }
 
 # OUTLINE
-# Row pitch 0.27 um and site 0.054 um. From west to east: margin, then per pair
-# a mirrored macro, the pin channel and an upright macro, with a gap between the
-# backs of neighbouring pairs, and a wider margin at the pin edge. Each macro may
-# move east by up to one M5 pitch (48 nm) to keep its pins off the tracks.
+# Row pitch 0.27 um and site 0.054 um. The core's shape is the specification's
+# bank aspect, which makes the top's outline 1.6 times as tall as it is wide. The
+# macro row along the north edge must fit the width: per pair a mirrored macro,
+# the pin channel and an upright macro, with a gap between the backs of
+# neighbouring pairs and the margins. Each macro may move east by up to one M5
+# pitch (48 nm) to keep its pins off the tracks.
 set site 0.054
 set row 0.27
-set track_allowance [expr {[llength $macro_widths] * 0.048}]
-set row_width [expr {[tcl::mathop::+ {*}$macro_widths] + [tcl::mathop::+ {*}$::env(BANK_PAIR_CHANNELS)] \
-  + 3 * $::env(BANK_PAIR_GAP) + $::env(BANK_WEST_MARGIN) + $::env(BANK_EAST_MARGIN) + $track_allowance}]
-set core_width [expr {ceil($row_width / $site - 1e-6) * $site}]
-
 set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
-set core_height [expr {($cell_area + $macro_area) / ($utilization * $core_width)}]
-set least_height [expr {[tcl::mathfunc::max {*}$macro_heights] + 20.0}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area / $::env(BANK_CORE_ASPECT))}]
+set core_width [expr {ceil($core_width / $site - 1e-6) * $site}]
+
+set north_count [expr {2 * [llength $::env(BANK_NORTH_CHANNELS)]}]
+set north_widths [lrange [lsort -real -decreasing $macro_widths] 0 [expr {$north_count - 1}]]
+set row_width [expr {[tcl::mathop::+ {*}$north_widths] + [tcl::mathop::+ {*}$::env(BANK_NORTH_CHANNELS)] \
+  + ($north_count / 2 - 1) * $::env(BANK_PAIR_GAP) + $::env(BANK_WEST_MARGIN) + $::env(BANK_EAST_MARGIN) \
+  + $north_count * 0.048}]
+if {$row_width > $core_width} {
+  error [format "floorplan.tcl: the north macro row needs %.2f um, the core is %.2f um wide" $row_width $core_width]
+}
+
+set core_height [expr {$core_area / $core_width}]
+set least_height [expr {[tcl::mathfunc::max {*}$macro_heights] + [tcl::mathfunc::min {*}$macro_heights] + 20.0}]
 set core_height [expr {max($core_height, $least_height)}]
 set core_height [expr {ceil($core_height / $row - 1e-6) * $row}]
 

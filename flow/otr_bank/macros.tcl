@@ -1,16 +1,19 @@
-# Macro row along the north edge, west to east: tag tables, tail tables, then the
-# two data pairs nearest the pin edge. Each entry is master:instance pattern and
-# takes the next macro that fits, by name. In each pair the west macro is
-# mirrored, so both pin edges (west at R0) face the shared channel.
-set row_entries {
-  fakeregfile_64x64:*u_read_chain.u_tag_table.*
-  fakeregfile_64x64:*u_write_chain.u_tag_table.*
+# Tail and data pairs stand in a row along the north edge, west to east, with the
+# data pairs nearest the pin edge. The tag pair stands in the south-west corner,
+# below the tag-chain logic. Each entry is master:instance pattern and takes the
+# next macro that fits, by name. In each pair the west macro is mirrored, so both
+# pin edges (west at R0) face the shared channel, which opens into the logic.
+set north_entries {
   fakeregfile_128x64:*u_read_chain.u_tail_table.*
   fakeregfile_128x64:*u_write_chain.u_tail_table.*
   fakeregfile_128x64:*u_read_buffer.*u_data.*
   fakeregfile_128x64:*u_read_buffer.*u_data.*
   fakeregfile_128x64:*u_read_buffer.*u_data.*
   fakeregfile_128x64:*u_read_buffer.*u_data.*
+}
+set south_entries {
+  fakeregfile_64x64:*u_read_chain.u_tag_table.*
+  fakeregfile_64x64:*u_write_chain.u_tag_table.*
 }
 
 set block [ord::get_db_block]
@@ -19,6 +22,7 @@ set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -27,8 +31,8 @@ foreach inst [$block getInsts] {
   }
 }
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
-if {[llength $macros] != [llength $row_entries]} {
-  error "macros.tcl: [llength $macros] macros for [llength $row_entries] places"
+if {[llength $macros] != [llength $north_entries] + [llength $south_entries]} {
+  error "macros.tcl: [llength $macros] macros for [expr {[llength $north_entries] + [llength $south_entries]}] places"
 }
 
 # M5 TRACKS
@@ -46,57 +50,73 @@ proc off_track_shift {edge origin step} {
 }
 
 # PLACEMENT
-# The bottom edge goes onto the 48 nm grid of the M4 tracks, so that the pins of
-# both orientations sit on tracks.
-set x [expr {$core_left + $::env(BANK_WEST_MARGIN)}]
+# The north row's top edge and the south row's bottom edge go onto the 48 nm grid
+# of the M4 tracks, so that the pins of both orientations sit on tracks.
 set placed {}
-set slot 0
-foreach entry $row_entries {
-  lassign [split $entry :] master_name pattern
-  set chosen ""
-  foreach inst $macros {
-    if {$inst ni $placed && [[$inst getMaster] getName] eq $master_name
-        && [string match $pattern [$inst getName]]} {
-      set chosen $inst
-      break
+proc place_row {edge entries channels} {
+  foreach name {macros placed block dbu core_left core_top core_bottom core_right m5_origin m5_step track_gap} {
+    upvar $name $name
+  }
+  set x [expr {$core_left + $::env(BANK_WEST_MARGIN)}]
+  set slot 0
+  foreach entry $entries {
+    lassign [split $entry :] master_name pattern
+    set chosen ""
+    foreach inst $macros {
+      if {$inst ni $placed && [[$inst getMaster] getName] eq $master_name
+          && [string match $pattern [$inst getName]]} {
+        set chosen $inst
+        break
+      }
     }
-  }
-  if {$chosen eq ""} {
-    error "macros.tcl: no macro left for $entry"
-  }
-  lappend placed $chosen
+    if {$chosen eq ""} {
+      error "macros.tcl: no macro left for $entry"
+    }
+    lappend placed $chosen
 
-  set master [$chosen getMaster]
-  set width [expr {double([$master getWidth]) / $dbu}]
-  set height [expr {double([$master getHeight]) / $dbu}]
-  set y [expr {floor(($core_top - $height) / 0.048) * 0.048}]
-  set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]
-  set left [expr {round($x * $dbu)}]
-  if {$orientation eq "MY"} {
-    set pin_edge [expr {$left + [$master getWidth] + $track_gap}]
-  } else {
-    set pin_edge [expr {$left - $track_gap}]
-  }
-  set x [expr {double($left + [off_track_shift $pin_edge $m5_origin $m5_step]) / $dbu}]
-  place_macro -macro_name [$chosen getName] -location [list $x $y] -orientation $orientation -exact
-  $chosen setPlacementStatus FIRM
-  puts [format "Macro %-45s %-18s %s at (%.3f, %.3f)" [$chosen getName] $master_name $orientation $x $y]
+    set master [$chosen getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    if {$edge eq "north"} {
+      set y [expr {floor(($core_top - $height) / 0.048) * 0.048}]
+    } else {
+      set y [expr {ceil($core_bottom / 0.048) * 0.048}]
+    }
+    set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]
+    set left [expr {round($x * $dbu)}]
+    if {$orientation eq "MY"} {
+      set pin_edge [expr {$left + [$master getWidth] + $track_gap}]
+    } else {
+      set pin_edge [expr {$left - $track_gap}]
+    }
+    set x [expr {double($left + [off_track_shift $pin_edge $m5_origin $m5_step]) / $dbu}]
+    place_macro -macro_name [$chosen getName] -location [list $x $y] -orientation $orientation -exact
+    $chosen setPlacementStatus FIRM
+    puts [format "Macro %-45s %-18s %s at (%.3f, %.3f)" [$chosen getName] $master_name $orientation $x $y]
 
-  if {$slot % 2 == 0} {
-    set channel_left [expr {$x + $width}]
-    set x [expr {$x + $width + [lindex $::env(BANK_PAIR_CHANNELS) [expr {$slot / 2}]]}]
-  } else {
-    # Standard cells stay out of the pin channel during global placement, but
-    # hold and repair buffers may be legalized into it.
-    set blockage [odb::dbBlockage_create $block \
-      [expr {round($channel_left * $dbu)}] [expr {round($y * $dbu)}] \
-      [expr {round($x * $dbu)}] [expr {round($core_top * $dbu)}]]
-    $blockage setSoft
-    set x [expr {$x + $width + $::env(BANK_PAIR_GAP)}]
+    if {$slot % 2 == 0} {
+      set channel_left [expr {$x + $width}]
+      set x [expr {$x + $width + [lindex $channels [expr {$slot / 2}]]}]
+    } else {
+      # Standard cells stay out of the pin channel during global placement, but
+      # hold and repair buffers may be legalized into it.
+      if {$edge eq "north"} {
+        set channel_box [list $y $core_top]
+      } else {
+        set channel_box [list $core_bottom [expr {$y + $height}]]
+      }
+      set blockage [odb::dbBlockage_create $block \
+        [expr {round($channel_left * $dbu)}] [expr {round([lindex $channel_box 0] * $dbu)}] \
+        [expr {round($x * $dbu)}] [expr {round([lindex $channel_box 1] * $dbu)}]]
+      $blockage setSoft
+      set x [expr {$x + $width + $::env(BANK_PAIR_GAP)}]
+    }
+    incr slot
   }
-  incr slot
+  if {$x - $::env(BANK_PAIR_GAP) > $core_right - $::env(BANK_EAST_MARGIN) + 0.001} {
+    error "macros.tcl: the $edge macro row does not fit the core"
+  }
 }
 
-if {$x - $::env(BANK_PAIR_GAP) > $core_right - $::env(BANK_EAST_MARGIN) + 0.001} {
-  error "macros.tcl: the macro row does not fit the core"
-}
+place_row north $north_entries $::env(BANK_NORTH_CHANNELS)
+place_row south $south_entries $::env(BANK_SOUTH_CHANNELS)
