@@ -103,6 +103,35 @@ RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN_NICKNAME)/base
 # banks before global routing.
 PNR_HOOKS_otr_top := PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/hooks/otr_top_pre_grt.tcl
 
+# STAGE STAMPS
+# A stage is redone when the content of a script or setting that it reads has
+# changed, whatever the files' dates: the stamps compare each stage's hooks, the
+# scripts they source and the level's settings, and remove the results from the
+# first stage that changed on. Synthesis and cleaning need no stamps.
+STAMP_HOOKS := PRE_FLOORPLAN_TCL FOOTPRINT_TCL IO_CONSTRAINTS MACRO_PLACEMENT_TCL TAPCELL_TCL PDN_TCL \
+  POST_FLOORPLAN_TCL SDC_FILE PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL POST_RESIZE_TCL POST_DETAIL_PLACE_TCL \
+  PRE_CTS_TCL POST_CTS_TCL PRE_GLOBAL_ROUTE_TCL FASTROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
+  POST_DETAIL_ROUTE_TCL PRE_FINAL_REPORT_TCL OTR_BANK_LEF OTR_BANK_LIB_SLOW OTR_BANK_LIB_FAST ADDITIONAL_GDS
+STAMP_COMMAND := python3 $(ROOT)/scripts/stage_stamps.py --results $(RESULTS) --config $(LEVEL_CONFIG) \
+  $(foreach name,$(STAMP_HOOKS),$(if $($(name)),--setting $(name)=$($(name)))) \
+  $(foreach hook,$(PNR_HOOKS_$(LEVEL)),--setting $(hook)) \
+  --folder $(ROOT)/flow/$(LEVEL) --folder $(ROOT)/flow/common --folder $(ROOT)/tools/hooks
+
+ifneq ($(filter-out clean synth signoff-libs stamps-adopt,$(or $(MAKECMDGOALS),layout)),)
+STAMP_OUTPUT := $(shell $(STAMP_COMMAND) || echo "stage_stamps: FAILED")
+ifneq ($(findstring FAILED,$(STAMP_OUTPUT))$(findstring cannot run,$(STAMP_OUTPUT)),)
+$(error $(STAMP_OUTPUT))
+endif
+ifneq ($(STAMP_OUTPUT),)
+$(info $(STAMP_OUTPUT))
+endif
+endif
+
+# Takes a build made before the stamps as it stands.
+.PHONY: stamps-adopt
+stamps-adopt:
+	$(STAMP_COMMAND) --adopt
+
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LEVEL_CONFIG) \
   $(PNR_HOOKS_$(LEVEL)) \
