@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STAGES = ("floorplan", "place", "cts", "grt", "route", "finish")
 
 # Result files of each stage, by name prefix in the flow's results folder
@@ -74,7 +75,7 @@ def stamps(settings, config, hooks, folders):
     for stage in STAGES:
         own = [settings[name] for name in HOOK_SETTINGS[stage] if settings.get(name)]
         for path in with_sources(own, folders):
-            digest.update(path.encode())
+            digest.update(os.path.relpath(path, ROOT).encode())
             digest.update(read(path))
         result[stage] = digest.hexdigest()
     return result
