@@ -234,7 +234,10 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 # The top feeds the bank through via stacks where its M9 straps, VDD and VSS side
 # by side every 15 um, cross the bank's M6 straps: six straps of each net cross a
 # bank. The points are those of the west banks (R0); in the mirrored east banks
-# each VSS strap lies 3.1 um to the other side of its VDD strap.
+# each VSS strap lies 3.1 um to the other side of its VDD strap. Generated from
+# the routed bank by
+#   python3 scripts/bank_power_sources.py --def build/otr_bank/final.def --bank-x 1.152 \
+#     --strap-offset 10 --strap-pitch 15 --strap-width 0.8
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeregfile_64x64 = 1.0
@@ -255,6 +258,7 @@ sources.VDD = [
   ["M6", 8.848, 71.893], ["M6", 23.848, 71.893], ["M6", 38.848, 71.893], ["M6", 53.848, 71.893], ["M6", 68.848, 71.893], ["M6", 83.848, 71.893],
   ["M6", 8.848, 77.293], ["M6", 23.848, 77.293], ["M6", 38.848, 77.293], ["M6", 53.848, 77.293], ["M6", 68.848, 77.293], ["M6", 83.848, 77.293],
   ["M6", 8.848, 82.693], ["M6", 23.848, 82.693], ["M6", 38.848, 82.693], ["M6", 53.848, 82.693], ["M6", 68.848, 82.693], ["M6", 83.848, 82.693],
+  ["M6", 8.848, 88.093], ["M6", 23.848, 88.093], ["M6", 38.848, 88.093], ["M6", 53.848, 88.093], ["M6", 68.848, 88.093], ["M6", 83.848, 88.093],
 ]
 sources.VSS = [
   ["M6", 10.448, 1.053], ["M6", 25.448, 1.053], ["M6", 40.448, 1.053], ["M6", 55.448, 1.053], ["M6", 70.448, 1.053], ["M6", 85.448, 1.053],
@@ -273,4 +277,5 @@ sources.VSS = [
   ["M6", 10.448, 71.253], ["M6", 25.448, 71.253], ["M6", 40.448, 71.253], ["M6", 55.448, 71.253], ["M6", 70.448, 71.253], ["M6", 85.448, 71.253],
   ["M6", 10.448, 76.653], ["M6", 25.448, 76.653], ["M6", 40.448, 76.653], ["M6", 55.448, 76.653], ["M6", 70.448, 76.653], ["M6", 85.448, 76.653],
   ["M6", 10.448, 82.053], ["M6", 25.448, 82.053], ["M6", 40.448, 82.053], ["M6", 55.448, 82.053], ["M6", 70.448, 82.053], ["M6", 85.448, 82.053],
+  ["M6", 10.448, 87.453], ["M6", 25.448, 87.453], ["M6", 40.448, 87.453], ["M6", 55.448, 87.453], ["M6", 70.448, 87.453], ["M6", 85.448, 87.453],
 ]
