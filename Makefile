@@ -69,17 +69,19 @@ flat-timing: layout
 	$(MAKE) --no-print-directory -f scripts/flat_timing.mk flat-timing flat-timing-case
 
 # HAND-OFF VIEWS
-# GDS, netlist and parasitics of both levels, the bank's abstract and timing views at
-# SS, TT and FF, the constraints by mode and the CPU bus pin order, in build/handoff.
+# For each level: GDS, netlist and parasitics (one set of RC rules serves every
+# corner), the abstract and the timing views at SS, TT and FF, and the
+# constraints of each mode; for the top also the CPU bus pin order.
 HANDOFF := build/handoff
 
 handoff: layout
-	mkdir -p $(HANDOFF)/otr_bank $(HANDOFF)/otr_top
-	cp build/otr_bank/final.gds build/otr_bank/final.v build/otr_bank/final.spef $(HANDOFF)/otr_bank/
-	cp build/otr_bank/views/otr_bank.lef build/otr_bank/views/otr_bank_*.lib $(HANDOFF)/otr_bank/
-	cp constraints/otr_bank.sdc $(HANDOFF)/otr_bank/
-	cp build/otr_top/final.gds build/otr_top/final.v build/otr_top/final.spef $(HANDOFF)/otr_top/
-	cp constraints/otr_top.sdc build/otr_top/cpu_pin_order.csv $(HANDOFF)/otr_top/
+	$(FLOW) LEVEL=otr_bank mode-sdc
+	$(FLOW) LEVEL=otr_top abstract mode-sdc
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
+	  cp build/$(level)/final.gds build/$(level)/final.v build/$(level)/final.spef $(HANDOFF)/$(level)/ && \
+	  cp build/$(level)/views/$(level).lef build/$(level)/views/$(level)_*.lib $(HANDOFF)/$(level)/ && \
+	  cp build/$(level)/views/$(level)_func.sdc build/$(level)/views/$(level)_shift.sdc $(HANDOFF)/$(level)/ && ) true
+	cp build/otr_top/cpu_pin_order.csv $(HANDOFF)/otr_top/
 	cmp build/otr_top/cpu_pin_order.csv doc/cpu_pin_order.csv
 
 # SIGN-OFF

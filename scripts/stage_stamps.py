@@ -66,13 +66,35 @@ def with_sources(paths, folders):
     return found
 
 
+# The settings are arranged by stage of the flow under capital headings. A section counts from the stage that its
+# heading names on, any other from the floorplan; the views are no stage.
+SECTION_STAGES = (("PLACEMENT", "place"), ("CLOCK TREE", "cts"), ("GLOBAL ROUTE", "grt"), ("DETAILED ROUTE", "route"),
+                  ("FINISH", "finish"), ("VIEWS", None))
+
+
+def config_sections(path):
+    sections = {stage: [] for stage in STAGES}
+    stage = "floorplan"
+    for line in read(path).decode(errors="replace").splitlines(keepends=True):
+        heading = re.fullmatch(r"# ([A-Z][A-Z ]+)\s*", line)
+        if heading:
+            stage = "floorplan"
+            for word, section_stage in SECTION_STAGES:
+                if word in heading.group(1):
+                    stage = section_stage
+        if stage is not None:
+            sections[stage].append(line)
+    return {stage: "".join(lines).encode() for stage, lines in sections.items()}
+
+
 def stamps(settings, config, hooks, folders):
     digest = hashlib.sha256()
-    digest.update(read(config))
+    sections = config_sections(config)
     for path in hooks:
         digest.update(read(path))
     result = {}
     for stage in STAGES:
+        digest.update(sections[stage])
         own = [settings[name] for name in HOOK_SETTINGS[stage] if settings.get(name)]
         for path in with_sources(own, folders):
             digest.update(os.path.relpath(path, ROOT).encode())

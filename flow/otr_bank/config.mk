@@ -98,7 +98,7 @@ export BANK_SDC = $(SDC_FILE)
 # flat timing across both levels reads hold inside a block a few ps worse.
 export HOLD_SLACK_MARGIN = 15
 
-# FINISH
+# VIEWS
 # The top places the routed bank, so its abstract and timing views come from the
 # final database and its extracted parasitics.
 export VIEW_STAGE = 6_final

@@ -111,3 +111,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(OTR_FLOW)/pre_final_report.tcl
+
+# VIEWS
+# The chip places the routed top, so its abstract and timing views come from the
+# final database and its extracted parasitics.
+export VIEW_STAGE = 6_final
