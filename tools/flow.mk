@@ -225,6 +225,15 @@ abstract: $(RESULTS)/$(VIEW_STAGE).odb $(ROOT)/flow/common/write_views.tcl
 	  VIEW_NAME=$(word 2,$(subst :, ,$(view))) VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) \
 	  VIEW_LEF=$(if $(filter slow:%,$(view)),1,0) && ) true
 
+# The constraints of each mode as the timer reads them on the final database,
+# written flat for the level above.
+MODES := func shift
+
+.PHONY: mode-sdc
+mode-sdc: $(RESULTS)/6_final.odb $(ROOT)/flow/common/write_mode_sdc.tcl
+	$(foreach mode,$(MODES),$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_mode_sdc.tcl \
+	  RUN_LOG_NAME_STEM=mode_sdc_$(mode) VIEW_MODE=$(mode) VIEW_SDC=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR) && ) true
+
 .PHONY: early
 early: $(PLACED_DEF)
 	cd $(ROOT) && $(SIGNOFF_EXE) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
