@@ -69,8 +69,24 @@ SYNTH_REPORTS := $(BUILD)/synth
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SYNTH_MACRO_LIBS) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(LEVEL_CONFIG)
+# Synthesis is redone only when its inputs changed in content: the files it reads
+# and the settings it is given, stamped beside the netlist.
+SYNTH_INPUTS := $(addprefix $(ROOT)/,$(RTL_FILES)) $(SYNTH_MACRO_LIBS) $(SDC_FILE) $(ROOT)/tools/synth.tcl
+SYNTH_SETTINGS := $(DESIGN_NAME) $(RTL_FILES) $(SLOW_CELL_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_BLACKBOXES) \
+  $(CELL_LEFS) $(SYNTH_MACRO_LEFS) $(SYNTH_DONT_USE)
+SYNTH_STAMP := $(BUILD)/synth.stamp
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS) $(LEVEL_CONFIG)
 	@test -n "$(RTL_FILES)" || { echo "No RTL files: $(DESIGN_JSON) is missing or has no files" >&2; exit 1; }
+	@mkdir -p $(BUILD)
+	@{ cat $(SYNTH_INPUTS); echo "$(SYNTH_SETTINGS)"; } | sha256sum | cut -d' ' -f1 > $(SYNTH_STAMP).new
+	@if test -f $@ && cmp -s $(SYNTH_STAMP).new $(SYNTH_STAMP); then \
+	  echo "Synthesis inputs unchanged in content: $@ kept"; touch $@; rm $(SYNTH_STAMP).new; exit 0; fi; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) synth-run && \
+	mv $(SYNTH_STAMP).new $(SYNTH_STAMP)
+
+.PHONY: synth-run
+synth-run:
 	mkdir -p $(SYNTH_REPORTS)
 	cd $(ROOT) && env \
 	  SYNTH_TOP=$(DESIGN_NAME) \
@@ -84,12 +100,12 @@ $(SYNTH_NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SYNTH_MACRO_LIBS) $(SDC_F
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  SYNTH_THREADS=$(NUM_CORES) \
-	  SYNTH_NETLIST=$@.tmp \
+	  SYNTH_NETLIST=$(SYNTH_NETLIST).tmp \
 	  SYNTH_REPORTS=$(SYNTH_REPORTS) \
 	  /usr/bin/time -f 'Elapsed time: %e s, peak memory %M KB' \
 	  $(SYNTHESIS_EXE) --run-record $(SYNTH_REPORTS)/run.json $(ROOT)/tools/synth.tcl \
 	  > $(SYNTH_REPORTS)/synth.log 2>&1 || { tail -30 $(SYNTH_REPORTS)/synth.log; exit 1; }
-	mv $@.tmp $@
+	mv $(SYNTH_NETLIST).tmp $(SYNTH_NETLIST)
 	@grep -h -E "FLOW-040|Elapsed" $(SYNTH_REPORTS)/synth.log || true
 
 # LAYOUT
@@ -117,7 +133,7 @@ STAMP_COMMAND := python3 $(ROOT)/scripts/stage_stamps.py --results $(RESULTS) --
   $(foreach hook,$(PNR_HOOKS_$(LEVEL)),--setting $(hook)) \
   --folder $(ROOT)/flow/$(LEVEL) --folder $(ROOT)/flow/common --folder $(ROOT)/tools/hooks
 
-ifneq ($(filter-out clean synth signoff-libs stamps-adopt,$(or $(MAKECMDGOALS),layout)),)
+ifneq ($(filter-out clean synth synth-run signoff-libs stamps-adopt,$(or $(MAKECMDGOALS),layout)),)
 STAMP_OUTPUT := $(shell $(STAMP_COMMAND) || echo "stage_stamps: FAILED")
 ifneq ($(findstring FAILED,$(STAMP_OUTPUT))$(findstring cannot run,$(STAMP_OUTPUT)),)
 $(error $(STAMP_OUTPUT))
@@ -131,6 +147,7 @@ endif
 .PHONY: stamps-adopt
 stamps-adopt:
 	$(STAMP_COMMAND) --adopt
+	{ cat $(SYNTH_INPUTS); echo "$(SYNTH_SETTINGS)"; } | sha256sum | cut -d' ' -f1 > $(SYNTH_STAMP)
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LEVEL_CONFIG) \
@@ -143,11 +160,14 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+# A netlist equal in content to the one in place is not copied, so that its date
+# starts no stage.
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SDC_FILE)
 	mkdir -p $(RESULTS)
-	cp $(SYNTH_NETLIST) $@
-	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
-	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+	if cmp -s $(SYNTH_NETLIST) $@ && cmp -s $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc; then \
+	  echo "Netlist and constraints unchanged in content"; else \
+	  cp $(SYNTH_NETLIST) $@ && cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc && \
+	  rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; fi
 
 .PHONY: floorplan place cts grt route
 floorplan place cts grt route: $(RESULTS)/1_2_yosys.v
