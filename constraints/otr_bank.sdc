@@ -49,7 +49,8 @@ set_load 10.0 [all_outputs]
 # The bank's ports are registered on both sides of the boundary, so each
 # interface gets one split of the period that holds in all eight placements.
 # The figures are the specification's budget table (ns after the mean clock
-# arrival in func); shift keeps 40% of its period on every port.
+# arrival in func). Shift keeps 40% of its period on every port and the same
+# hold windows.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -66,7 +67,6 @@ proc bank_outputs {ports late early} {
   upvar outside outside timing_mode timing_mode
   if {$timing_mode eq "shift"} {
     set late 4.0
-    set early 0.0
   }
   set_output_delay {*}$outside -max [expr {1000.0 * $late}] [get_ports $ports]
   set_output_delay {*}$outside -min [expr {1000.0 * $early}] [get_ports $ports]
@@ -89,9 +89,9 @@ bank_inputs {r_ret_tag[*] r_ret_data[*] r_ret_resp[*] b_ret_tag[*] b_ret_resp[*]
 
 # Responses (the taps ask hold past the edge at the payload)
 bank_outputs {r_rsp_valid} 0.65 -0.040
-bank_outputs {r_rsp_id[*] r_rsp_data[*] r_rsp_resp[*] r_rsp_last} 0.32 -0.040
+bank_outputs {r_rsp_id[*] r_rsp_data[*] r_rsp_resp[*] r_rsp_last} 0.36 -0.070
 bank_outputs {b_rsp_valid} 0.58 -0.040
-bank_outputs {b_rsp_id[*] b_rsp_resp[*]} 0.34 -0.040
+bank_outputs {b_rsp_id[*] b_rsp_resp[*]} 0.34 -0.070
 
 # Status
 bank_outputs {stray_r stray_b ready} 0.30 -0.020

@@ -640,18 +640,18 @@ and the balancing of the top's tree bring to the spine wires and to the top
 registers' clock. The inside then keeps 882 ps less the budget, which the
 largest inside figure must fit. The valid of each response interface gets its
 own budget, since it passes the taps' arbitration, while its payload goes
-straight to a register. The read response payload is the one interface whose
-measured inside (273 ps) does not fit what is left (242 ps at a 0.32 ns
-payload budget, 232 ps at the valid's). The bank's own timing closes it by
-placing the R output register nearer the pin edge.
+straight to a register. The read response payload is taken from the flat run
+on the new outline (0.320 ns outside, against 0.279 ns on the previous one),
+whose response taps are clocked later than before.
 
 Hold windows cover what the taps ask. Inputs arrive no earlier than 20 ps after
 the mean, 15 ps inside the earliest measured arrival (35 ps at FF). The response
-taps asked up to 21 ps of hold at the bank's outputs (at SS, with the top's
-registers clocked late), so the response outputs must hold 40 ps past the
-mean clock, and the status outputs 20 ps. In ``shift`` every port keeps 40% of
-the 10 ns period, and a bank scan pin that a top scan port drives directly is
-judged once, at the top port.
+taps ask up to 43 ps of hold at the read response payload and 37 ps at the write
+response payload (flat run on the new outline, at SS), so those outputs must
+hold 70 ps past the mean clock, the valids 40 ps and the status outputs 20 ps.
+In ``shift`` every port keeps 40% of the 10 ns period and the same hold windows,
+and a bank scan pin that a top scan port drives directly is judged once, at the
+top port.
 
 .. list-table::
    :header-rows: 1
@@ -714,9 +714,9 @@ judged once, at the top port.
    * - read responses, payload
      - ``r_rsp_id``, ``r_rsp_data``, ``r_rsp_resp``, ``r_rsp_last``
      - out
-     - 0.279
+     - 0.320
      - 0.273
-     - -0.040 to 0.32
+     - -0.070 to 0.36
    * - write responses, valid
      - ``b_rsp_valid``
      - out
@@ -728,7 +728,7 @@ judged once, at the top port.
      - out
      - 0.294
      - 0.260
-     - -0.040 to 0.34
+     - -0.070 to 0.34
    * - status
      - ``stray_r``, ``stray_b``, ``ready``
      - out

@@ -149,22 +149,22 @@ output_ns = [-0.040, 0.65]
 [[timing.port]]
 name = "r_rsp_id*"
 modes = ["func"]
-output_ns = [-0.040, 0.32]
+output_ns = [-0.070, 0.36]
 
 [[timing.port]]
 name = "r_rsp_data*"
 modes = ["func"]
-output_ns = [-0.040, 0.32]
+output_ns = [-0.070, 0.36]
 
 [[timing.port]]
 name = "r_rsp_resp*"
 modes = ["func"]
-output_ns = [-0.040, 0.32]
+output_ns = [-0.070, 0.36]
 
 [[timing.port]]
 name = "r_rsp_last"
 modes = ["func"]
-output_ns = [-0.040, 0.32]
+output_ns = [-0.070, 0.36]
 
 [[timing.port]]
 name = "b_rsp_valid"
@@ -174,12 +174,12 @@ output_ns = [-0.040, 0.58]
 [[timing.port]]
 name = "b_rsp_id*"
 modes = ["func"]
-output_ns = [-0.040, 0.34]
+output_ns = [-0.070, 0.34]
 
 [[timing.port]]
 name = "b_rsp_resp*"
 modes = ["func"]
-output_ns = [-0.040, 0.34]
+output_ns = [-0.070, 0.34]
 
 [[timing.port]]
 name = "stray_r"
@@ -218,6 +218,62 @@ input_ns = [0.020, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# In shift the response and status outputs keep their hold windows.
+[[timing.port]]
+name = "r_rsp_valid"
+modes = ["shift"]
+output_ns = [-0.040, 4.0]
+
+[[timing.port]]
+name = "r_rsp_id*"
+modes = ["shift"]
+output_ns = [-0.070, 4.0]
+
+[[timing.port]]
+name = "r_rsp_data*"
+modes = ["shift"]
+output_ns = [-0.070, 4.0]
+
+[[timing.port]]
+name = "r_rsp_resp*"
+modes = ["shift"]
+output_ns = [-0.070, 4.0]
+
+[[timing.port]]
+name = "r_rsp_last"
+modes = ["shift"]
+output_ns = [-0.070, 4.0]
+
+[[timing.port]]
+name = "b_rsp_valid"
+modes = ["shift"]
+output_ns = [-0.040, 4.0]
+
+[[timing.port]]
+name = "b_rsp_id*"
+modes = ["shift"]
+output_ns = [-0.070, 4.0]
+
+[[timing.port]]
+name = "b_rsp_resp*"
+modes = ["shift"]
+output_ns = [-0.070, 4.0]
+
+[[timing.port]]
+name = "stray_r"
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
+
+[[timing.port]]
+name = "stray_b"
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
+
+[[timing.port]]
+name = "ready"
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
 
 [[allow]]
 what = "unread_input"

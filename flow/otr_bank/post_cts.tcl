@@ -65,6 +65,22 @@ proc bank_mean_register_arrival {} {
   expr {$sum / $count}
 }
 
+# Centre of the VDD strap on M5 nearest x within the span, or empty
+proc bank_m5_strap_near {block x span} {
+  set best ""
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if {$centre < [lindex $span 0] || $centre > [lindex $span 1]} continue
+      if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+        set best $centre
+      }
+    }
+  }
+  return $best
+}
+
 estimate_parasitics -placement
 set target [expr {[bank_mean_register_arrival] - $::env(BANK_MACRO_CLOCK_LEAD)}]
 set macro_names [lsort -unique [lmap entry $::bank_macro_clock_pins { lindex $entry 0 }]]
@@ -99,13 +115,21 @@ foreach macro_name $macro_names {
   }
 
   # The buffer goes into the pin channel beside the pins, and the detailed
-  # placement moves it onto a legal site.
+  # placement moves it onto a legal site. It draws the macro's clock current
+  # from the thin M1 and M2 rails, so it stands under the channel's M5 strap,
+  # where the rails meet the grid.
   set core [$block getCoreArea]
   set macro_box [$macro getBBox]
   if {$pin_x <= [$macro_box xMin] + $dbu} {
     set x [expr {[$macro_box xMin] - $dbu - [$master getWidth]}]
+    set channel [list [expr {[$macro_box xMin] - round(8.0 * $dbu)}] [$macro_box xMin]]
   } else {
     set x [expr {[$macro_box xMax] + $dbu}]
+    set channel [list [$macro_box xMax] [expr {[$macro_box xMax] + round(8.0 * $dbu)}]]
+  }
+  set strap [bank_m5_strap_near $block $x $channel]
+  if {$strap ne ""} {
+    set x [expr {$strap - [$master getWidth] / 2}]
   }
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
