@@ -77,10 +77,10 @@ bank_inputs {ar_req_valid aw_req_valid} 0.37 0.020
 bank_inputs {ar_req_id[*] ar_req_len ar_req_final aw_req_id[*]} 0.50 0.020
 
 # Tags
-bank_outputs {ar_tag_valid ar_tag[*] aw_tag_valid aw_tag[*]} 0.39 0.0
+bank_outputs {ar_tag_valid ar_tag[*] aw_tag_valid aw_tag[*]} 0.39 -0.020
 
 # Credits
-bank_outputs {ar_credit aw_credit} 0.31 0.0
+bank_outputs {ar_credit aw_credit} 0.31 -0.020
 bank_inputs {r_rsp_credit b_rsp_credit} 0.56 0.020
 
 # Returns

@@ -550,7 +550,8 @@ Top
   its north end, the pair taps at each pair's latitude, the APB block at its
   centre and the merge and memory-side port registers at its south end.
 * The north and south strips, 12 um tall, run the full width and hold the CPU
-  stages over the bank columns. Their 800 scan flops per strip (0.36 um\ :sup:`2`
+  stages over the bank columns, and the channels between the banks hold their
+  repeaters. Their 800 scan flops per strip (0.36 um\ :sup:`2`
   each) fill about 14% of the strip's area over the columns, which leaves room
   for repeaters and pin wiring.
 * Pin edges: upstream AXI on the north edge and memory side on the south edge,
@@ -576,6 +577,129 @@ pair tap, at the cost of one cycle of release latency.
 The west-edge nets (about 280) reach the spine through the channel between pairs
 1 and 2, on M2, M4 and M6, which give about 500 horizontal tracks at 8 um. If the
 first global route shows that channel congested, it widens to the 10 um limit.
+
+CPU pass-through wires
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit of the two CPU buses passes exactly two flops on ``clk``, one in the strip at
+each edge, at a fixed two cycles. Between them the bit crosses the die on M7 over its
+bank column, about 390 um from strip to strip. No cell can stand over a bank, so the
+only places for a repeater are the three channels between the banks. We cut each bit's
+wire into hops with BUFx8 repeaters in those channels, so that the slew at the far end
+of every hop stays well under the library's 320 ps limit at SS. The repeaters are plain
+buffers, so the function, the pin order and the two-cycle latency do not change.
+
+Wire and driver figures
+^^^^^^^^^^^^^^^^^^^^^^^
+
+We take M7 from two sources. The kit's estimate for placement and routing gives
+12.5 ohm/um and 0.147 fF/um. The extraction of the routed top gives 13.45 ohm/um, and a
+capacitance between 0.083 and 0.263 fF/um over the 1,600 CPU wire halves (median
+0.116). Most of it is coupling to the neighbouring bits and to the straps, which the
+timer counts to ground. We design with the worst extracted figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell at SS
+     - output resistance
+     - input capacitance
+   * - INVx8, the wire driver beside the first flop
+     - 818 ohm
+     - 4.27 fF
+   * - BUFx8, the repeater
+     - 840 ohm
+     - 0.80 fF
+   * - BUFx12
+     - 577 ohm
+     - 1.12 fF
+
+The output resistance is the slope of the cell's 10 to 90% output slew against its
+load, divided by ln 9, on the worse edge. The second flop's D pin takes 0.51 fF.
+
+Slew of one hop
+^^^^^^^^^^^^^^^
+
+For a hop of length *L* with wire resistance *R* = *r* *L* and capacitance
+*C* = *c* *L*, ending at an input of capacitance *C*\ :sub:`in`, the far-end slew is
+
+    *S* = sqrt(*S*\ :sub:`drv`\ :sup:`2` + (*k* *R* (*C* + *C*\ :sub:`in`))\ :sup:`2`)
+
+where *S*\ :sub:`drv` is the driver's table slew into the whole load. A distributed
+line alone would give *k* near 0.9, but the sign-off timer reduces each net to a pi
+model whose far capacitor holds nearly all of *C*, so the wire behaves as a lumped RC
+(ln 9 = 2.2). We use *k* = 2.4, which the routed worst net fits: 2,589 ohm and 50.6 fF
+over 192 um gave 331 ps at sign-off, and the formula gives 334 ps. The 5% derate is
+applied to both *r* and *c*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - BUFx8, worst extraction
+     - BUFx12, worst extraction
+     - BUFx8, kit estimate
+   * - 75 um
+     - 75 ps
+     - 68 ps
+     - 46 ps
+   * - 100 um
+     - 115 ps
+     - 108 ps
+     - 66 ps
+   * - 125 um
+     - 168 ps
+     - 160 ps
+     - 93 ps
+   * - 150 um
+     - 232 ps
+     - 224 ps
+     - 126 ps
+   * - 192 um
+     - 367 ps
+     - 359 ps
+     - 196 ps
+
+The wire term grows with *L*\ :sup:`2` and dominates beyond about 80 um, so a
+stronger driver gains little (BUFx12 is 8 ps better at 192 um), and the number of hops
+is what matters. With the worst extraction and the derate, a BUFx8 reaches 305 ps
+(320 ps less 5%) at 174 um. We set the longest hop to 130 um, where it gives 180 ps.
+At 130 um the capacitance would have to reach 0.46 fF/um, 1.7 times the worst
+extracted, before the limit is reached. The fast and typical corners have the same
+limit and faster cells, so the slow corner sets the length, in both modes.
+
+Repeater placement
+^^^^^^^^^^^^^^^^^^
+
+From the launching strip's edge, each hop goes to the farthest channel whose middle
+lies within 130 um, and the last hop ends at the far strip's edge. A repeater in the
+centre channel alone leaves two hops of about 193 um, and one in an outer channel
+leaves a hop of 193 um as well, so every bit gets three repeaters, one in each channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - hops, from the launching strip
+     - worst hop slew, worst extraction
+   * - banks 96 x 84 um
+     - 101, 94, 94 and 101 um
+     - 126 ps
+   * - banks 89 x 91 um
+     - about 107, 100, 100 and 107 um
+     - 137 ps
+
+* The repeaters stand in the middle rows of each channel, under their bit's pin, in as
+  many rows as the densest run of 32 pins needs plus three, as the stage flops do.
+  They keep off the columns under the M9 straps, whose via stacks take the M7 tracks,
+  and off the taps.
+* The channels keep their rows over the bank columns, with taps, and their placement
+  blockages there are soft, so that the fixed repeaters may stand in them.
+* Each channel has an M8 supply pair along its middle over the repeater rows.
+* The repeaters are fixed before global placement and marked dont_touch with each
+  hop's net, so repair neither moves, resizes nor buffers them.
+* The positions follow from the channels of the floorplan and the pins, which are
+  found by name, so the same placement serves a new bank outline.
 
 Power grid
 ~~~~~~~~~~
@@ -648,7 +772,8 @@ Hold windows cover what the taps ask. Inputs arrive no earlier than 20 ps after
 the mean, 15 ps inside the earliest measured arrival (35 ps at FF). The response
 taps ask up to 43 ps of hold at the read response payload and 37 ps at the write
 response payload (flat run on the new outline, at SS), so those outputs must
-hold 70 ps past the mean clock, the valids 40 ps and the status outputs 20 ps.
+hold 70 ps past the mean clock and the valids 40 ps. In ``shift`` at FF the taps ask
+up to 14 ps at the status, tag and credit outputs, which hold 20 ps.
 In ``shift`` every port keeps 40% of the 10 ns period and the same hold windows,
 and a bank scan pin that a top scan port drives directly is judged once, at the
 top port.
@@ -680,13 +805,13 @@ top port.
      - out
      - 0.350
      - 0.289
-     - 0 to 0.39
+     - -0.020 to 0.39
    * - request credits
      - ``ar_credit``, ``aw_credit``
      - out
      - 0.268
      - 0.244
-     - 0 to 0.31
+     - -0.020 to 0.31
    * - response credits
      - ``r_rsp_credit``, ``b_rsp_credit``
      - in

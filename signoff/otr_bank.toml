@@ -79,22 +79,22 @@ input_ns = [0.020, 0.50]
 [[timing.port]]
 name = "ar_tag*"
 modes = ["func"]
-output_ns = [0.000, 0.39]
+output_ns = [-0.020, 0.39]
 
 [[timing.port]]
 name = "aw_tag*"
 modes = ["func"]
-output_ns = [0.000, 0.39]
+output_ns = [-0.020, 0.39]
 
 [[timing.port]]
 name = "ar_credit"
 modes = ["func"]
-output_ns = [0.000, 0.31]
+output_ns = [-0.020, 0.31]
 
 [[timing.port]]
 name = "aw_credit"
 modes = ["func"]
-output_ns = [0.000, 0.31]
+output_ns = [-0.020, 0.31]
 
 [[timing.port]]
 name = "r_rsp_credit"
@@ -219,7 +219,27 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# In shift the response and status outputs keep their hold windows.
+# In shift the response, tag, credit and status outputs keep their hold windows.
+[[timing.port]]
+name = "ar_tag*"
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
+
+[[timing.port]]
+name = "aw_tag*"
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
+
+[[timing.port]]
+name = "ar_credit"
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
+
+[[timing.port]]
+name = "aw_credit"
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
+
 [[timing.port]]
 name = "r_rsp_valid"
 modes = ["shift"]
