@@ -60,7 +60,12 @@ SYNTH_MACRO_LEFS ?= $(ADDITIONAL_LEFS)
 # swap after the floorplan.
 PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG*
 SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF* DFFHQx4*
-FLOW_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4*
+
+# The layout also frees the HB delay cells, which the platform's *xp* pattern
+# bars: hold repair then needs about one delay cell where it took three buffers.
+# The patterns name every other fractional-drive cell by its first letter.
+LETTERS_BUT_H := A B C D E F G I J K L M N O P Q R S T U V W X Y Z
+FLOW_DONT_USE := *x1p*_ASAP7* $(foreach letter,$(LETTERS_BUT_H),$(letter)*xp*_ASAP7*) HAxp*_ASAP7* ICG* DFFHQx4*
 
 # SYNTHESIS
 SYNTH_NETLIST := $(BUILD)/synth.v

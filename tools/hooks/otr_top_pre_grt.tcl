@@ -2,3 +2,8 @@
 # specification asks for. At the top that was 26,664 buffers on 25,524 nets, so those cures are turned off. The
 # setting is kept in the database for the later stages.
 set_signoff_parts -noise_cures 0
+
+# The hold repair after global routing estimates the clock at the strips and the spine's ends about 50 ps later
+# than extraction does (298 ps against 246 ps at a CPU stage), and with the tree's 10 ps in hand it added about
+# 5,000 buffers that the routed top does not need. After global routing it repairs to zero slack only.
+set ::env(HOLD_SLACK_MARGIN) 0
