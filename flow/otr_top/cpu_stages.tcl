@@ -3,10 +3,10 @@
 # The flops are found from the ports by connectivity. They stand in the rows nearest the edge, staggered over as
 # many rows as their width needs, clear of the taps, and are fixed before global placement.
 #
-# No cell can stand over a bank, so the wire between the strips gets one repeater, in the centre channel, which
-# halves the wire and keeps its slew inside the library's limit. The inverter that drives the wire is fixed beside
-# the first flop and sized up, the repeater is fixed under the bit's track, and both halves are kept from repair,
-# which would only pile buffers into the strips.
+# No cell can stand over a bank, so the wire between the strips is cut by repeaters in the channels between the
+# banks, as few as keep every hop within the longest that the slew limit allows. The inverter that drives the wire
+# is fixed beside the first flop and sized up, each repeater is fixed under the bit's track, and every hop is kept
+# from repair, which would only pile buffers into the strips.
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
@@ -68,8 +68,7 @@ proc ::otr::launch_chain {flop} {
     return [list $cells $net]
 }
 
-# The drive 8 version of a buffer or inverter. Each half of a bit's wire is about 190 um of M7, and at drive 4
-# three of the southbound bits reached 333 ps of slew at the repeater at sign-off, against the 320 ps limit.
+# The drive 8 version of a buffer or inverter
 proc ::otr::size_up {inst} {
     set name [regsub {x[0-9p]+f?_ASAP7} [[$inst getMaster] getName] {x8_ASAP7}]
     set master [[ord::get_db] findMaster $name]
@@ -78,7 +77,7 @@ proc ::otr::size_up {inst} {
     }
 }
 
-# A buffer of the given drive on a wire; the wire's loads move to its output
+# A BUFx8 of the wire driver's threshold on a wire; the wire's loads move to its output
 proc ::otr::add_repeater {wire name like} {
     set block [ord::get_db_block]
     set master_name [regsub {^[A-Z]+x[0-9p]+f?_} [[$like getMaster] getName] {BUFx8_}]
@@ -96,8 +95,40 @@ proc ::otr::add_repeater {wire name like} {
     }
     [$repeater findITerm A] connect $wire
     [$repeater findITerm Y] connect $output
-    $output setDoNotTouch 1
     return $repeater
+}
+
+# Channels that carry a bus's repeaters, in order from the launching strip, as {lly ury} spans. From each stop
+# the hop goes to the farthest channel within the longest hop, and the last one ends at the far strip.
+proc ::otr::repeater_channels {edge max_hop} {
+    set channels [lsort -real -index 0 $::otr::channels]
+    if {$edge eq "north"} {
+        set channels [lreverse $channels]
+        set from [lindex $::otr::north_strip 3]
+        set to [lindex $::otr::south_strip 1]
+    } else {
+        set from [lindex $::otr::south_strip 1]
+        set to [lindex $::otr::north_strip 3]
+    }
+    set stops {}
+    set index 0
+    while {abs($to - $from) > $max_hop} {
+        set next ""
+        for {set candidate $index} {$candidate < [llength $channels]} {incr candidate} {
+            lassign [lindex $channels $candidate] lly ury
+            if {abs(($lly + $ury) / 2 - $from) <= $max_hop} {
+                set next $candidate
+            }
+        }
+        if {$next eq ""} {
+            error "otr_top CPU stages: no channel within $max_hop um of y = $from um"
+        }
+        set span [lindex $channels $next]
+        lappend stops $span
+        set from [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+        set index [expr {$next + 1}]
+    }
+    return $stops
 }
 
 # Rows of a strip, nearest the die edge first
@@ -193,7 +224,51 @@ proc ::otr::rows_needed {width xs} {
     expr {int(ceil($width * $densest)) + 3}
 }
 
+# Rows of a channel that span a bus's pins, nearest the channel's middle first
+proc ::otr::channel_rows {span from to} {
+    lassign $span lly ury
+    set middle [::otr::dbu [expr {($lly + $ury) / 2}]]
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [::otr::dbu $lly] && [$box yMax] <= [::otr::dbu $ury] && [$box xMin] <= $from
+                && [$box xMax] >= $to} {
+            lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}] $row]
+        }
+    }
+    return [lmap item [lsort -integer -index 0 $rows] {lindex $item 1}]
+}
+
+# Repeaters, as {pin_x inst} pairs west to east, fixed in the middle rows of a channel under their pins
+proc ::otr::place_repeaters {items span} {
+    set width [[[lindex $items 0 1] getMaster] getWidth]
+    set xs [lmap item $items {lindex $item 0}]
+    set row_count [::otr::rows_needed $width $xs]
+    set rows [lrange [::otr::channel_rows $span [lindex $xs 0] [lindex $xs end]] 0 [expr {$row_count - 1}]]
+    if {[llength $rows] < $row_count} {
+        error "otr_top CPU stages: the repeaters need $row_count rows over the bank column in the channel from\
+            [lindex $span 0] to [lindex $span 1] um, which has [llength $rows]"
+    }
+    set taken [lmap row $rows {::otr::row_cells_and_straps $row}]
+    set index 0
+    foreach item $items {
+        lassign $item pin_x repeater
+        set slot [expr {$index % $row_count}]
+        set row [lindex $rows $slot]
+        set x [::otr::free_x $row [lindex $taken $slot] [expr {$pin_x - $width / 2}] $width]
+        lset taken $slot [lsort -integer -index 0 [concat [lindex $taken $slot] [list [list $x [expr {$x + $width}]]]]]
+        $repeater setOrient [$row getOrient]
+        $repeater setLocation $x [lindex [$row getOrigin] 1]
+        $repeater setPlacementStatus FIRM
+        incr index
+    }
+    return $index
+}
+
 # STAGES
+# Longest M7 hop between two cells of a bit, in um. A BUFx8 reaches 180 ps of slew there at SS with the worst
+# extracted capacitance and the 5% derate, against the 320 ps limit.
+set ::otr::cpu_max_hop 130.0
 set placed 0
 foreach {port edge strip} {
     cpu_sb_in north north_strip
@@ -213,8 +288,12 @@ foreach {port edge strip} {
 
     # The first flop of a bit leads its wire between the strips.
     set launches [string match {*_in} $port]
+    set stops {}
+    if {$launches} {
+        set stops [::otr::repeater_channels $edge $::otr::cpu_max_hop]
+    }
     set groups {}
-    set repeaters {}
+    set repeaters [dict create]
     foreach item $flops {
         lassign $item pin_x flop port_bit
         set cells [list $flop]
@@ -225,8 +304,17 @@ foreach {port edge strip} {
             }
             lappend cells {*}$chain
             regexp {\[(\d+)\]} $port_bit -> bit
-            lappend repeaters [list $pin_x [::otr::add_repeater $wire "${port}_repeater_$bit" [lindex $cells end]]]
-            $wire setDoNotTouch 1
+            set hops [list $wire]
+            for {set stop 0} {$stop < [llength $stops]} {incr stop} {
+                set repeater [::otr::add_repeater $wire "${port}_repeater_${bit}_[expr {$stop + 1}]" [lindex $cells end]]
+                $repeater setDoNotTouch 1
+                dict lappend repeaters $stop [list $pin_x $repeater]
+                set wire [[$repeater findITerm Y] getNet]
+                lappend hops $wire
+            }
+            foreach net $hops {
+                $net setDoNotTouch 1
+            }
         }
         lappend groups [list $pin_x $cells]
     }
@@ -265,40 +353,10 @@ foreach {port edge strip} {
     }
     puts "otr_top CPU stages: $port flops in $row_count rows of the $strip"
 
-    # Repeaters in the middle rows of the centre channel, staggered like the flops
-    if {[llength $repeaters]} {
-        lassign $::otr::centre_span lly ury
-        set middle [::otr::dbu [expr {($lly + $ury) / 2}]]
-        set from [lindex $repeaters 0 0]
-        set rows {}
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            if {[$box yMin] >= [::otr::dbu $lly] && [$box yMax] <= [::otr::dbu $ury] && [$box xMin] <= $from
-                    && [$box xMax] >= [lindex $repeaters end 0]} {
-                lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}] $row]
-            }
-        }
-        set width [[[lindex $repeaters 0 1] getMaster] getWidth]
-        set row_count [::otr::rows_needed $width [lmap item $repeaters {lindex $item 0}]]
-        set rows [lmap item [lrange [lsort -integer -index 0 $rows] 0 [expr {$row_count - 1}]] {lindex $item 1}]
-        if {[llength $rows] < $row_count} {
-            error "otr_top CPU stages: $port repeaters need $row_count rows in the centre channel"
-        }
-        set taken [lmap row $rows {::otr::row_cells_and_straps $row}]
-        set index 0
-        foreach item $repeaters {
-            lassign $item pin_x repeater
-            set slot [expr {$index % $row_count}]
-            set row [lindex $rows $slot]
-            set x [::otr::free_x $row [lindex $taken $slot] [expr {$pin_x - $width / 2}] $width]
-            lset taken $slot [lsort -integer -index 0 [concat [lindex $taken $slot] [list [list $x [expr {$x + $width}]]]]]
-            $repeater setOrient [$row getOrient]
-            $repeater setLocation $x [lindex [$row getOrigin] 1]
-            $repeater setPlacementStatus FIRM
-            incr index
-            incr placed
-        }
-        puts "otr_top CPU stages: $port repeaters in $row_count rows of the centre channel"
+    # Repeaters in the middle rows of their channels, staggered like the flops
+    dict for {stop items} $repeaters {
+        incr placed [::otr::place_repeaters $items [lindex $stops $stop]]
+        puts [format "otr_top CPU stages: %s repeaters in the channel from y = %.3f um" $port [lindex $stops $stop 0]]
     }
 }
 puts "otr_top CPU stages: $placed cells fixed under their pins"

@@ -49,17 +49,14 @@ place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orient
 $sram setPlacementStatus LOCKED
 
 # KEEP-OUTS
-# The channels between banks stay plain routing channels, so they are blocked whole. Only the CPU repeaters stand
-# in the centre channel, fixed beforehand, so its blockages are soft. Each macro keeps a ring free of cells so that
-# its pins can be reached.
+# The channels between banks stay plain routing channels over the bank columns. Only the CPU repeaters stand in
+# them, fixed beforehand, so their blockages are soft. Each macro keeps a ring free of cells so that its pins can
+# be reached.
 foreach channel $::otr::channels {
     lassign $channel lly ury
-    set blockages [list [::otr::blockage $::otr::west_x $lly $::otr::spine_llx $ury] \
-        [::otr::blockage $::otr::east_x $lly $::otr::core_urx $ury]]
-    if {$channel eq $::otr::centre_span} {
-        foreach blockage $blockages {
-            $blockage setSoft
-        }
+    foreach blockage [list [::otr::blockage $::otr::west_x $lly $::otr::spine_llx $ury] \
+            [::otr::blockage $::otr::east_x $lly $::otr::core_urx $ury]] {
+        $blockage setSoft
     }
 }
 foreach inst [concat $banks $srams] {
