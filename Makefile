@@ -7,6 +7,11 @@ SIGNOFF := signoff
 
 all: layout
 
+# Pictures of each routed level with cells coloured by unit, and the hold buffers
+# of the top by class (both outside CI).
+include scripts/pictures.mk
+include scripts/hold_buffers.mk
+
 # CONTINUOUS INTEGRATION
 # Function checks at both levels, then both levels routed to GDS at full size, the early
 # sign-off on each placed level, the floorplan rules, the routed flow against the pending
