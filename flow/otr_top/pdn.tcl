@@ -12,11 +12,23 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [::otr::setting OTR_M5_PITCH] -offset 1.5
-# One M8 pair runs along the middle of the centre channel, where the CPU repeaters stand over the bank columns.
+# One M8 pair runs along the middle of each channel, where the CPU repeaters stand over the bank columns. The
+# centre channel's pair sets the offset of the pitch, and an outer channel gets a pair of its own unless the pitch
+# already puts one within 3.2 um of its middle (a pair and its spacing).
 lassign $::otr::centre_span centre_lly centre_ury
 set m8_offset [expr {fmod(($centre_lly + $centre_ury) / 2 - $::otr::strap_width - $::otr::core_lly, $::otr::strap_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $::otr::strap_width -spacing $::otr::strap_width \
     -pitch $::otr::strap_pitch -offset $m8_offset
+foreach channel $::otr::channels {
+    lassign $channel lly ury
+    set offset [expr {($lly + $ury) / 2 - $::otr::strap_width - $::otr::core_lly}]
+    set phase [expr {fmod(fmod($offset - $m8_offset, $::otr::strap_pitch) + $::otr::strap_pitch, $::otr::strap_pitch)}]
+    if {min($phase, $::otr::strap_pitch - $phase) < 4 * $::otr::strap_width} {
+        continue
+    }
+    add_pdn_stripe -grid top -layer M8 -width $::otr::strap_width -spacing $::otr::strap_width \
+        -pitch $::otr::strap_pitch -offset $offset -number_of_straps 1
+}
 add_pdn_stripe -grid top -layer M9 -width $::otr::strap_width -spacing $::otr::strap_width \
     -pitch $::otr::strap_pitch -offset [expr {$::otr::strap_offset - $::otr::core_llx}]
 
