@@ -54,36 +54,134 @@ foreach {name cell} $banks {
 }
 
 # CONSTRAINTS
-# The top's SDC derates only its own register file, since it was written for the bank's abstract. The banks'
-# fakeregfile_128x64 macros get the bank SDC's 10% here, because they have a typical view only.
 progress "constraints"
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+proc is_buffer {pin} {
+    set cell [[$pin instance] liberty_cell]
+    expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}
+}
 
-# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, which in shift mode left 24,000 of the
-# 55,000 registers unclocked. The scan controls get their values for the mode here, as the SDC gives them, and the
-# gate pins that they hold at 1 are made unknown ahead of the SDC, so that its mean clock arrival counts those
-# registers too. The pins themselves are then unconstrained endpoints and are left out of that count.
+proc leaves {pin test} {
+    set found {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {([$other is_leaf] || [$other is_top_level_port]) && [$other $test]} {
+            lappend found $other
+        }
+    }
+    $connected finish
+    return $found
+}
+
+# Loads of a port's net and of the buffers and inverters that it drives
+proc network_loads {port} {
+    set loads {}
+    set queue [list $port]
+    while {[llength $queue]} {
+        set queue [lassign $queue driver]
+        foreach load [leaves $driver is_load] {
+            if {[$load is_leaf] && [is_buffer $load]} {
+                lappend queue {*}[get_pins -of_objects [$load instance] -filter "direction == output"]
+            } else {
+                lappend loads $load
+            }
+        }
+    }
+    return $loads
+}
+
+# Scan control values as the SDC sets them
 set scan_controls [get_ports {scan_en scan_mode}]
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $scan_controls
-set held {}
+set scan_value [expr {$mode eq "shift" ? 1 : 0}]
+set_case_analysis $scan_value $scan_controls
+
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, so in shift mode the registers behind
+# every gate on scan_en would have no clock. The gate pins that the scan controls hold at 1 are found here.
+set held_gates {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICGx*"] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[$pin port_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} {
-            lappend held $pin
+            lappend held_gates $pin
+        }
+    }
+}
+set held_names [lmap pin $held_gates { get_full_name $pin }]
+
+# Every other load of the scan control networks keeps the value that the SDC gives it
+set control_loads {0 {} 1 {}}
+foreach port $scan_controls {
+    foreach load [network_loads [sta::find_pin [get_full_name $port]]] {
+        set value [sta::pin_sim_logic_value $load]
+        if {$value in {0 1} && [get_full_name $load] ni $held_names} {
+            dict lappend control_loads $value $load
+        }
+    }
+}
+# Bank pins that the mode holds constant have no budget
+set banks_held {}
+foreach {name cell} $banks {
+    foreach pin [get_pins -of_objects $cell] {
+        foreach other [concat [leaves $pin is_driver] [leaves $pin is_load]] {
+            if {[sta::pin_sim_logic_value $other] in {0 1}} {
+                dict set banks_held "$name/[$pin port_name]" 1
+                break
+            }
         }
     }
 }
 unset_case_analysis $scan_controls
-if {[llength $held]} {
+
+# The held gate pins are unknown while the SDC is read, so that its mean clock arrival counts the registers behind
+# them. Once it is read, the case analysis moves from the ports to the other loads of their networks, so the gate
+# pins are timed against the scan controls' own input delays while every other load keeps its value.
+if {[llength $held_gates]} {
     suppress_msg 1521
-    set_logic_dc $held
+    set_logic_dc $held_gates
 }
-set held_names [lmap pin $held { get_full_name $pin }]
 
 set ::TIMING_MODE $mode
 set ::clock_tree_built 1
 read_sdc constraints/otr_top.sdc
+
+foreach port $scan_controls {
+    set value [sta::pin_sim_logic_value [sta::find_pin [get_full_name $port]]]
+    if {$value ne $scan_value} {
+        error "the SDC holds [get_full_name $port] at $value in $mode, not at $scan_value"
+    }
+}
+if {[llength $held_gates]} {
+    unset_case_analysis $scan_controls
+    dict for {value pins} $control_loads {
+        if {[llength $pins]} {
+            set_case_analysis $value $pins
+        }
+    }
+}
+set still_held {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICGx*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[$pin port_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend still_held [get_full_name $pin]
+        }
+    }
+}
+if {[llength $still_held]} {
+    error "clock gate pins still held at 1 in $mode: [lrange $still_held 0 9]"
+}
+
+# The bank's SDC gives both its register files 10% on cell delay, since they have a typical view only. The top's
+# SDC sets it on fakeregfile_64x64 for its own table, which reaches the banks' 64x64 files when timed flat but not
+# their 128x64 files. Every register file of the banks gets the bank's figures here, after the SDC.
+set bank_macros {}
+foreach {name cell} $banks {
+    set macros [get_cells -quiet "[string map {[ \\[ ] \\]} $name]/*" -filter "ref_name =~ fakeregfile_*"]
+    if {![llength $macros]} {
+        error "no register file found in $name"
+    }
+    lappend bank_macros {*}$macros
+}
+set_timing_derate -early -cell_delay 0.90 $bank_macros
+set_timing_derate -late -cell_delay 1.10 $bank_macros
 
 # at_mean_arrival has propagated the clocks already. Setting them again would throw away the timing.
 foreach clock [all_clocks] {
@@ -154,79 +252,7 @@ foreach key {unannotated unannotated_loaded partially_annotated partially_annota
     puts $report "$key [dict get $found $key]"
 }
 
-# SUMMARY
-progress "slack"
-section slack
-puts $report [capture report_worst_slack -max -digits 4]
-puts $report [capture report_worst_slack -min -digits 4]
-puts $report [capture report_tns -max -digits 4]
-puts $report [capture report_tns -min -digits 4]
-
-# OpenSTA says nothing when every endpoint is constrained.
-section unconstrained
-set text [capture check_setup -unconstrained_endpoints -verbose]
-set file [open $out/unconstrained.txt w]
-puts $file $text
-close $file
-set count 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count
-set gates 0
-foreach line [split $text \n] {
-    if {[string trim $line] in $held_names} {
-        incr gates
-    }
-}
-puts $report "unconstrained_endpoints [expr {$count - $gates}]"
-puts $report "clock_gate_pins_made_unknown [llength $held]"
-
-progress "worst paths"
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pin} \
-    -digits 4 > $out/setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pin} \
-    -digits 4 > $out/hold_paths.txt
-
-# CLOCK ARRIVAL
-# The mean of clk's latency at the rising-edge registers, as at_mean_arrival takes it, for the whole design, for
-# the top's own registers and for each bank.
-progress "clock arrival"
-proc add_arrival {group seconds} {
-    dict incr ::registers $group
-    dict incr ::femtoseconds $group [expr {round($seconds * 1e15)}]
-}
-
-set registers {}
-set femtoseconds {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set seconds [lindex [dict values $corners] 0]
-    set name [get_full_name $pin]
-    set group top
-    foreach {bank cell} $banks {
-        if {[string first "$bank/" $name] == 0} {
-            set group $bank
-            break
-        }
-    }
-    add_arrival all $seconds
-    add_arrival $group $seconds
-}
-
-section clock_arrival
-foreach group [concat all top [dict keys $banks]] {
-    if {![dict exists $registers $group]} {
-        error "no clk register found in $group"
-    }
-    set mean($group) [expr {[dict get $femtoseconds $group] * 1e-6 / [dict get $registers $group]}]
-    puts $report [format "%s registers %d mean_ns %.4f" $group [dict get $registers $group] $mean($group)]
-}
-
-# BANK PINS
-# Each bank pin lies on a flat net. A hierarchical pin has no timing of its own, so each figure is taken at the
-# leaf pin nearest the boundary on the side that makes it pessimistic, and counts from the bank's mean arrival:
-#   input latest arrival     latest arrival at the bank's loads
-#   input earliest arrival   earliest arrival at the top's driver
-#   output setup required    earliest setup required time at the bank's driver
-#   output hold required     latest hold required time at the top's loads
-# Slacks are those of the loads beyond the boundary, since every path through such a load crosses the pin.
+# FIGURES
 proc value {pin property} {
     set text [get_property $pin $property]
     if {![string is double -strict $text] || [string match -nocase *inf* $text]} {
@@ -257,9 +283,174 @@ proc slack {time} {
     format %.4f $time
 }
 
+# SUMMARY
+progress "slack"
+section slack
+puts $report [capture report_worst_slack -max -digits 4]
+puts $report [capture report_worst_slack -min -digits 4]
+puts $report [capture report_tns -max -digits 4]
+puts $report [capture report_tns -min -digits 4]
+
+# OpenSTA says nothing when every endpoint is constrained.
+section unconstrained
+set text [capture check_setup -unconstrained_endpoints -verbose]
+set file [open $out/unconstrained.txt w]
+puts $file $text
+close $file
+set count 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count
+puts $report "unconstrained_endpoints $count"
+
+# The opened gate pins are timed against the scan controls' input delays
+set gate_setup [extreme min [lmap pin $held_gates { value $pin slack_max }]]
+set gate_hold [extreme min [lmap pin $held_gates { value $pin slack_min }]]
+puts $report "clock_gate_pins_opened [llength $held_gates] setup_ns [slack $gate_setup] hold_ns [slack $gate_hold]"
+
+progress "worst paths"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pin} \
+    -digits 4 > $out/setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pin} \
+    -digits 4 > $out/hold_paths.txt
+
+# CLOCK ARRIVAL
+# The mean of clk's latency at the rising-edge registers, as at_mean_arrival takes it, for the whole design, for
+# the top's own registers and for each bank.
+progress "clock arrival"
+proc add_arrival {group seconds} {
+    dict incr ::registers $group
+    dict incr ::femtoseconds $group [expr {round($seconds * 1e15)}]
+}
+
+set registers {}
+set femtoseconds {}
+set latencies [::clock_arrival::latencies]
+set clocked {}
+dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+        dict set clocked $pin 1
+    }
+}
+set untimed {}
+foreach pin [all_registers -clock_pins] {
+    if {![dict exists $clocked $pin] && [::clock_arrival::active_edge [lindex [$pin vertices] 0]] ne ""} {
+        lappend untimed [get_full_name $pin]
+    }
+}
+set file [open $out/untimed_registers.txt w]
+puts $file [join $untimed \n]
+close $file
+
+dict for {pin corners} [dict get $latencies clk] {
+    set seconds [lindex [dict values $corners] 0]
+    set name [get_full_name $pin]
+    set group top
+    foreach {bank cell} $banks {
+        if {[string first "$bank/" $name] == 0} {
+            set group $bank
+            break
+        }
+    }
+    add_arrival all $seconds
+    add_arrival $group $seconds
+}
+
+section clock_arrival
+puts $report "untimed_registers [llength $untimed]"
+foreach group [concat all top [dict keys $banks]] {
+    if {![dict exists $registers $group]} {
+        error "no clk register found in $group"
+    }
+    set mean($group) [expr {[dict get $femtoseconds $group] * 1e-6 / [dict get $registers $group]}]
+    puts $report [format "%s registers %d mean_ns %.4f" $group [dict get $registers $group] $mean($group)]
+}
+
+# BANK SLACK
+# The worst slack of the endpoints inside each bank: its registers and its register files.
+progress "bank slack"
+proc bank_of {name} {
+    foreach {bank cell} $::banks {
+        if {[string first "$bank/" $name] == 0} {
+            return $bank
+        }
+    }
+    return {}
+}
+
+set endpoints [all_registers -data_pins]
+foreach cell $bank_macros {
+    lappend endpoints {*}[get_pins -of_objects $cell -filter "direction == input"]
+}
+set bank_setup {}
+set bank_hold {}
+foreach pin $endpoints {
+    set bank [bank_of [get_full_name $pin]]
+    if {$bank eq {}} continue
+    dict lappend bank_setup $bank [value $pin slack_max]
+    dict lappend bank_hold $bank [value $pin slack_min]
+}
+section bank_slack
+foreach {bank cell} $banks {
+    set setup [slack [extreme min [dict get $bank_setup $bank]]]
+    set hold [slack [extreme min [dict get $bank_hold $bank]]]
+    puts $report "$bank setup_ns $setup hold_ns $hold endpoints [llength [dict get $bank_setup $bank]]"
+}
+
+# BANK PINS
+# Each bank pin lies on a flat net. A hierarchical pin has no timing of its own, so each figure is taken at the
+# leaf pin nearest the boundary on the side that makes it pessimistic, and counts from the bank's mean arrival:
+#   input latest arrival     latest arrival at the bank's loads
+#   input earliest arrival   earliest arrival at the top's driver
+#   output setup required    earliest setup required time at the bank's driver
+#   output hold required     latest hold required time at the top's loads
+# Slacks are those of the loads beyond the boundary, since every path through such a load crosses the pin.
+#
+# A bank pin fed through buffers alone from a top input port, or driving a top output port so, has the port's
+# budget on its outside already. Such pins are given the port and the port's own input or output delay, as the
+# worst path through the pin names it, so that only the part inside the top is judged against the bank's window.
+proc source_port {driver} {
+    while {![$driver is_top_level_port]} {
+        if {![is_buffer $driver]} {
+            return {}
+        }
+        set input [lindex [get_pins -of_objects [$driver instance] -filter "direction == input"] 0]
+        set driver [lindex [leaves $input is_driver] 0]
+        if {$driver eq {}} {
+            return {}
+        }
+    }
+    return $driver
+}
+
+proc sink_ports {loads} {
+    set ports {}
+    while {[llength $loads]} {
+        set loads [lassign $loads load]
+        if {[$load is_top_level_port]} {
+            lappend ports $load
+        } elseif {[is_buffer $load]} {
+            foreach output [get_pins -of_objects [$load instance] -filter "direction == output"] {
+                lappend loads {*}[leaves $output is_load]
+            }
+        } else {
+            return {}
+        }
+    }
+    return $ports
+}
+
+proc external_delay {args} {
+    set text [capture report_checks {*}$args -format full -digits 6]
+    set pattern {(-?[0-9.]+)[ \t]+-?[0-9.]+[ \t]+(?:[\^v][ \t]+)?(input|output) external delay}
+    if {[regexp $pattern $text -> delay kind]} {
+        return [format %.4f [expr {$kind eq "input" ? $delay : -$delay}]]
+    }
+    return -
+}
+
 progress "bank pins"
 section bank_pins
-puts $report "bank pin direction late_ns early_ns setup_slack_ns hold_slack_ns leaves"
+puts $report "bank pin direction late_ns early_ns setup_slack_ns hold_slack_ns leaves held port port_late_ns\
+    port_early_ns"
 foreach {bank cell} $banks {
     set reference $mean($bank)
     foreach pin [get_pins -of_objects $cell] {
@@ -268,17 +459,14 @@ foreach {bank cell} $banks {
         if {$port eq "clk"} continue
         set inside {}
         set outside {}
-        set connected [$pin connected_pin_iterator]
-        while {[$connected has_next]} {
-            set other [$connected next]
-            if {![$other is_leaf] && ![$other is_top_level_port]} continue
+        foreach other [concat [leaves $pin is_driver] [leaves $pin is_load]] {
             if {[string first "$bank/" [get_full_name $other]] == 0} {
                 lappend inside $other
             } else {
                 lappend outside $other
             }
         }
-        $connected finish
+        set held [dict exists $banks_held "$bank/$port"]
 
         if {$direction eq "input"} {
             set late_pins [lmap other $inside { if {[$other is_load]} { set other } else continue }]
@@ -294,6 +482,7 @@ foreach {bank cell} $banks {
                 lappend early [value $other arrival_min_rise] [value $other arrival_min_fall]
             }
             set early [extreme min $early]
+            set ports [expr {$held || [llength $early_pins] != 1 ? {} : [source_port [lindex $early_pins 0]]}]
         } else {
             set late_pins [lmap other $inside { if {[$other is_driver]} { set other } else continue }]
             set early_pins [lmap other $outside { if {[$other is_load]} { set other } else continue }]
@@ -320,12 +509,26 @@ foreach {bank cell} $banks {
                 }
             }
             set early [extreme max $early]
+            set ports [expr {$held ? {} : [sink_ports $early_pins]}]
         }
         set setup [extreme min [lmap other $slack_pins { value $other slack_max }]]
         set hold [extreme min [lmap other $slack_pins { value $other slack_min }]]
-        puts $report [format "%s %s %s %s %s %s %s %d" $bank $port [string range $direction 0 2] \
+        set port_name -
+        set port_late -
+        set port_early -
+        if {[llength $ports] == 1} {
+            set port_name [get_full_name [lindex $ports 0]]
+            if {$direction eq "input"} {
+                set paths [list -from [get_ports $port_name] -through $pin]
+            } else {
+                set paths [list -through $pin -to [get_ports $port_name]]
+            }
+            set port_late [external_delay {*}$paths -path_delay max]
+            set port_early [external_delay {*}$paths -path_delay min]
+        }
+        puts $report [format "%s %s %s %s %s %s %s %d %d %s %s %s" $bank $port [string range $direction 0 2] \
                           [relative $late $reference] [relative $early $reference] [slack $setup] [slack $hold] \
-                          [llength [concat $inside $outside]]]
+                          [llength [concat $inside $outside]] $held $port_name $port_late $port_early]
     }
 }
 
