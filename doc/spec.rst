@@ -704,17 +704,239 @@ leaves a hop of 193 um as well, so every bit gets three repeaters, one in each c
 Power grid
 ~~~~~~~~~~
 
-The top's grid is on M8 and M9 and joins each bank's M6 supply pins through via
-stacks at a sparse pitch that leaves M7 tracks free for the CPU bus and the
-spine. The M8 and M9 straps are 0.8 um wide, VDD and VSS side by side every
-15 um, so six straps of each net cross a bank and feed its M6 straps at 96 points.
-The via stacks take about a fifth of the M7 tracks of a bank column, and the CPU
-pins and stages keep off them. The top is fed from flip-chip bumps, each rail's on
-a 50 um grid with 16 um pads, the two grids offset by half a pitch. The static IR drop limit of 3% per rail is shared between the levels,
-because their drops add: 1.0% in the bank and 2.0% in the top (6.3 mV and 12.6 mV
-at 0.63 V). The top takes the larger share because its grid carries the current of
-every bank as well as its own. The macros are taken at 1.5 mW (128x64) and 1.0 mW
-(64x64), which is 11 mW per bank and 89 mW in all at 8 banks, as estimates.
+The top's grid runs from M1 and M2 rails through M5 straps to M8 and M9 straps, which
+cross the whole die and join each bank's M6 supply pins through via stacks. Over the
+spine, the strips and the channels, where no bank lies below, wide M8 and M9 straps are
+added, and over each bank M8 straps tie the M9 straps together between the bank's pins.
+The quota table has its own dense M5 straps. The top is fed from flip-chip bumps, each
+rail's on a 50 um grid with 16 um pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 28 30
+
+   * - layer
+     - straps
+     - where
+     - joins
+   * - M1, M2
+     - 0.018 um rails
+     - every row
+     - M5
+   * - M5
+     - 0.12 um, each net every 10.8 um
+     - outside the banks
+     - M8, by stacks of at most 4 x 4 cuts
+   * - M8
+     - 0.8 um, VDD and VSS side by side every 15 um
+     - outside the banks, one pair in the middle of the centre channel
+     - M5, M9
+   * - M8
+     - two pairs, up to 2 um wide, 1 um apart
+     - each strip, full width
+     - M5, M9
+   * - M8
+     - one pair, up to 2 um wide, 1 um apart
+     - each plain channel, full width
+     - M5, M9
+   * - M8
+     - 2 um, in each 4.2 um space between two of the bank's M6 pin pairs, VDD and VSS
+       in turn (each net every 10.8 um)
+     - over every bank
+     - M9 only
+   * - M9
+     - 0.8 um, VDD and VSS side by side every 15 um
+     - whole die
+     - M8, the banks' M6 pins by 4 x 4 stacks
+   * - M9
+     - one 2 um pair, 1 um apart, in the middle of each space between two 0.8 um pairs
+     - spine only
+     - M8
+   * - M5
+     - 0.12 um, each net every 1.08 um
+     - over the quota table
+     - its M4 pins, and M8 by stacks of at most 4 x 4 cuts
+
+The drop limit of 3% per rail is shared between the levels, because their drops add:
+1.0% in the bank and 2.0% in the top. Sign-off judges the drop at the typical corner,
+0.7 V, so the top's share is 14.0 mV per rail. The bank's share is measured with ideal
+feeds at the crossings of the top's M9 straps with its M6 pins, so the top's M9 straps
+keep their width, pitch and place over the banks (0.8 um, every 15 um). Strap widths
+stay within the deck's limits: 2 um on M8 and M9, and 0.64 um on the M6 and M7 pads of
+every stack (four cuts each way).
+
+Currents
+^^^^^^^^
+
+We size the grid from the workload's power at the typical corner, with the quota table
+at its estimate of 1.0 mW and each bank at its own run's 19.1 mW. Each rail then
+carries 284 mA (199 mW), three quarters of it into the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - power
+     - area
+     - current density
+   * - each bank
+     - 19.1 mW
+     - 8,140 um\ :sup:`2`
+     - 3.4 A/mm\ :sup:`2`
+   * - north strip
+     - 7.8 mW
+     - 3,600 um\ :sup:`2`
+     - 3.1 A/mm\ :sup:`2`
+   * - south strip
+     - 6.6 mW
+     - 3,640 um\ :sup:`2`
+     - 2.6 A/mm\ :sup:`2`
+   * - spine, without the quota table
+     - 27.1 mW
+     - 29,200 um\ :sup:`2`
+     - 1.3 A/mm\ :sup:`2`
+   * - channels beside the spine
+     - 3.7 mW
+     - 5,000 um\ :sup:`2`
+     - 1.0 A/mm\ :sup:`2`
+   * - quota table
+     - 1.0 mW
+     - 234 um\ :sup:`2`
+     - 6.1 A/mm\ :sup:`2`
+
+Each bump then carries about 7 mA. The resistances are the kit's as sign-off takes
+them: 0.40 ohm a square on M7 to M9 (0.50 ohm/um for a 0.8 um strap, 0.20 ohm/um for
+2 um), 0.46 on M5 (3.9 ohm/um at 0.12 um), and 6.3 to 11.8 ohm a cut on V4 to V8.
+
+Straps
+^^^^^^
+
+* Over a bank, each 0.8 um M9 strap collects 15 um x 3.4 A/mm\ :sup:`2` = 50 uA per
+  um of its length. Fed only where it meets M8 in the channels, about 91 um apart, its
+  middle would drop J L\ :sup:`2` R / 8 = 50 uA/um x (91 um)\ :sup:`2` x 0.5 ohm/um / 8
+  = 26 mV, twice the whole share, and only one strap in three of each net passes under
+  a bump. The bank's M6 pins leave 4.2 um free every 5.4 um, so each space gets a 2 um
+  M8 strap, the nets in turn. They meet no stack and need no M7 track, and they make
+  the six M9 straps of each net over a bank one mesh of 0.40 x 10.8 / 2 = 2.2 ohm a
+  square across it.
+* A strip is 12 um tall, and its CPU stages fill the rows at both edges. An M5 strap
+  carries the current of 10.8 um of strip, 33 uA per um of height at 3.1 A/mm\ :sup:`2`.
+  From one M8 pair the edge rows were 6 um away, and the estimate showed 19 mV between
+  the strip's middle and its top row. Two pairs per strip leave at most 3 um of M5 to
+  any row. The space between the 0.8 um straps and 1.2 um from the banks gives them
+  1.4 to 2 um. Along the strip the current is 37 uA per um, and between M9 straps 15 um
+  apart a 1.7 um strap drops 37 uA/um x (15 um)\ :sup:`2` x 0.24 ohm/um / 8 = 0.25 mV,
+  so their width serves the banks' current, which they carry to the straps under the
+  bumps.
+* Each plain channel gets one wide pair (1.3 to 2 um in an 8 um channel). The centre
+  channel keeps its 0.8 um pair in the middle, and has no room for more.
+* Over the spine, a 2 um pair in each 12.6 um space between the 0.8 um pairs gives each
+  net 5 x 2 + 6 x 0.8 = 14.8 um of M9 in 80 um, 2.2 ohm a square against 7.5 for the
+  0.8 um straps alone. These straps cross no bank and so add no stack. They also put
+  more straps under each bump over the spine, and the bump feeds every strap of its net
+  under its pad.
+* The quota table's 1.4 mA enters through M4 bars 0.096 um wide (5 ohm/um). M5 straps
+  every 1.08 um per net, twice as many as before, leave at most 0.54 um of bar to a via
+  and double the stacks up to the M8 straps that cross the table. M6 straps across the
+  table were tried: they block the stacks from M5 to M8, and stacks from M6 up to the
+  spine's M9 straps clear the M8 straps from above the table, which left the table's
+  VSS drop 6 mV worse at 1.0 mW. The spine's wide M9 straps and the bumps' extra feed
+  points carry the rest.
+
+Wide straps keep 1.6 um from the 0.8 um straps of the other net and 1.2 um from the
+banks, because the grid generator drops or cuts back straps that come closer. Every
+added stack down to M5 stands at an M5 strap's x, where the centre channel's M8 pair
+already has one over each bank column, so the CPU buses lose no M7 track.
+
+Bumps
+^^^^^
+
+With the VSS grid offset from the VDD grid by half a pitch on both axes, the VSS rows
+lie 35 to 45 um from both strips, and the strip current of each rail must reach its
+row along the bank columns' 0.8 um M9 straps. The grid alone then leaves the VSS drop
+over the share. With the VSS bumps in the VDD rows, half a pitch along them (VDD and
+VSS alternating every 25 um in rows 50 um apart, the same number of bumps), both rails
+have a row over each strip once the rows sit on the strips: on the 417 um top, rows at
+8.5 um plus multiples of 50 um from the south edge lie over the middle of both strips.
+We also ask for the columns to be centred on the die, so that no edge is more than half
+a pitch from a bump of each rail: on the 275 um die the VDD columns end 50 um from the
+east edge, where the worst VDD point lies.
+
+Estimate
+^^^^^^^^
+
+We estimate the drop with the same solver, resistances and feed points as sign-off, on
+the routed top with the grid rebuilt. On the grid of the last sign-off run it reads
+9.54% (VDD) and 5.63% (VSS), equal to sign-off's. The table is for the routed top of
+that run (275 x 390 um). In the lines with VSS in the VDD rows, the rows stand as the
+VDD rows do now, 18 um from the south strip and 8 um from the north one. Rows over both
+strips on the 417 um top are to be measured there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - quota table
+     - banks
+     - bumps
+     - VDD
+     - VSS
+   * - last sign-off
+     - 7.0 mW (Liberty and estimate)
+     - not counted
+     - as now
+     - 9.54%
+     - 5.63%
+   * - last sign-off
+     - 1.0 mW
+     - 19.1 mW each
+     - as now
+     - 5.93%
+     - 7.34%
+   * - last sign-off
+     - 1.0 mW
+     - not counted
+     - as now
+     - 4.15%
+     - 4.90%
+   * - this grid
+     - 7.0 mW (Liberty and estimate)
+     - not counted
+     - as now
+     - 4.53%
+     - 3.95%
+   * - this grid
+     - 1.0 mW
+     - not counted
+     - as now
+     - 2.54%
+     - 3.51%
+   * - this grid
+     - 1.0 mW
+     - not counted
+     - VSS in the VDD rows
+     - 2.54%
+     - 2.82%
+   * - this grid
+     - 1.0 mW
+     - 19.1 mW each
+     - as now
+     - 3.31%
+     - 4.67%
+   * - this grid
+     - 1.0 mW
+     - 19.1 mW each
+     - VSS in the VDD rows
+     - 3.31%
+     - 3.21%
+
+The grid alone does not bring the top within its share. The remaining worst points are
+the strips' far ends and corners, over 40 um from the nearest bump of their rail, and,
+with the banks counted, the banks' feed points at 12 to 17 mV. With the quota table at
+the Liberty's power as well as the estimate, the table is the worst point (32 mV on
+VDD), so sign-off must read the table's Liberty without internal power, as it does at
+the bank. These are estimates on the abstract SRAM models and the banks' own power
+estimates.
 
 Clock structure
 ~~~~~~~~~~~~~~~

@@ -2,28 +2,72 @@
 """Feed points of the top's supply for the sign-off configuration's [power] table.
 
 Prints sources.VDD and sources.VSS as TOML. The bumps of each rail stand on a square
-grid, the two grids offset by half a pitch, and each bump feeds the M9 straps of its
-net that pass under its pad, at three points along each strap.
+grid, the VSS grid offset from the VDD grid by half a pitch on both axes, or along the
+rows alone with --along-rows. Each bump feeds every M9 strap of its net that its pad
+covers, at three points along the strap. The straps are read from the routed DEF, so
+the points follow the grid as built.
 """
 import argparse
+import re
+
+LAYER = "M9"
+POINT = 0.8  # um, the side of one feed point; a strap narrower under the pad gets none
 
 
-def strap_centres(offset, pitch, width, die_width, net):
-    shift = 0.0 if net == "VDD" else 2 * width
-    centres = []
-    x = offset + shift
-    while x < die_width:
-        centres.append(x)
-        x += pitch
-    return centres
+def read_def(path):
+    """Die size in um and the M9 straps of VDD and VSS as (x0, x1, y0, y1) in um."""
+    units = 1000.0
+    die = None
+    straps = {"VDD": [], "VSS": []}
+    net = None
+    in_special = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(n) / units for n in re.findall(r"-?\d+", line)]
+                die = (numbers[2] - numbers[0], numbers[3] - numbers[1])
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif in_special:
+                start = re.match(r"\s*-\s+(\S+)", line)
+                if start:
+                    net = start.group(1)
+                if net not in straps:
+                    continue
+                wire = re.search(r"\b" + LAYER + r"\s+(\d+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", line)
+                if not wire:
+                    continue
+                width, x0, y0, x1, y1 = wire.groups()
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                if x0 != x1:
+                    continue
+                half = float(width) / units / 2
+                x = float(x0) / units
+                low, high = sorted((float(y0) / units, float(y1) / units))
+                straps[net].append((x - half, x + half, low, high))
+    if die is None:
+        raise SystemExit(f"power_sources.py: no DIEAREA in {path}")
+    for net, found in straps.items():
+        if not found:
+            raise SystemExit(f"power_sources.py: no {LAYER} strap of {net} in {path}")
+    return die, straps
 
 
-def bumps(die_width, die_height, pitch, net):
-    start = pitch / 2 if net == "VDD" else pitch
+def bumps(die_width, die_height, pitch, net, origin=None, along_rows=False):
+    x_start, y_start = origin if origin else (pitch / 2, pitch / 2)
+    if net == "VSS":
+        x_start += pitch / 2
+        if not along_rows:
+            y_start += pitch / 2
     points = []
-    y = start
+    y = y_start
     while y < die_height - pitch / 4:
-        x = start
+        x = x_start
         while x < die_width - pitch / 4:
             points.append((x, y))
             x += pitch
@@ -31,26 +75,39 @@ def bumps(die_width, die_height, pitch, net):
     return points
 
 
+def feed_points(straps, bump, pad):
+    x, y = bump
+    left, right = x - pad / 2, x + pad / 2
+    points = []
+    for x0, x1, low, high in straps:
+        covered_left, covered_right = max(x0, left), min(x1, right)
+        if covered_right - covered_left < POINT - 1e-6:
+            continue
+        centre = (covered_left + covered_right) / 2
+        for dy in (-pad / 3, 0.0, pad / 3):
+            if low + POINT / 2 <= y + dy <= high - POINT / 2:
+                points.append((centre, y + dy))
+    return sorted(set(points))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
-    parser.add_argument("--strap-offset", type=float, required=True)
-    parser.add_argument("--strap-pitch", type=float, required=True)
-    parser.add_argument("--strap-width", type=float, required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top")
     parser.add_argument("--bump-pitch", type=float, required=True)
     parser.add_argument("--pad", type=float, required=True)
+    parser.add_argument("--origin", nargs=2, type=float, metavar=("X", "Y"),
+                        help="first VDD bump in um (default: half a pitch from the die corner)")
+    parser.add_argument("--along-rows", action="store_true",
+                        help="VSS bumps in the VDD rows, half a pitch along them")
     args = parser.parse_args()
-    width, height = args.die
+    (width, height), straps = read_def(args.def_file)
     for net in ("VDD", "VSS"):
-        centres = strap_centres(args.strap_offset, args.strap_pitch, args.strap_width, width, net)
         lines = []
-        for x, y in bumps(width, height, args.bump_pitch, net):
-            under = [c for c in centres if abs(c - x) <= args.pad / 2]
-            if not under:
-                raise SystemExit(f"power_sources.py: no {net} strap under the bump at ({x}, {y})")
-            for centre in under:
-                for dy in (-args.pad / 3, 0.0, args.pad / 3):
-                    lines.append(f'["M9", {centre:.3f}, {y + dy:.3f}]')
+        for bump in bumps(width, height, args.bump_pitch, net, args.origin, args.along_rows):
+            points = feed_points(straps[net], bump, args.pad)
+            if not points:
+                raise SystemExit(f"power_sources.py: no {net} strap under the bump at {bump}")
+            lines.extend(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         print(f"sources.{net} = [")
         for start in range(0, len(lines), 4):
             print("  " + ", ".join(lines[start:start + 4]) + ",")

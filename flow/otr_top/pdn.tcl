@@ -1,5 +1,6 @@
-# Supply grid of the top: M1 and M2 rails with M5 straps under the spine and strips, M8 and M9 straps across the
-# die, and via stacks from M9 down to the banks' M6 supply pins and to the quota SRAM's M4 pins.
+# Supply grid of the top: M1 and M2 rails with M5 straps, M8 and M9 straps across the die with wide ones over the
+# spine, the strips and the channels, M8 ties over the banks, and via stacks from M9 down to the banks' M6 supply
+# pins and to the quota SRAM's M4 pins.
 source [file join [file dirname [info script]] geometry.tcl]
 
 # NETS
@@ -12,25 +13,82 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [::otr::setting OTR_M5_PITCH] -offset 1.5
-# One M8 pair runs along the middle of each channel, where the CPU repeaters stand over the bank columns. The
-# centre channel's pair sets the offset of the pitch, and an outer channel gets a pair of its own unless the pitch
-# already puts one within 3.2 um of its middle (a pair and its spacing).
+
+# One M8 pair runs along the middle of the centre channel, where the CPU repeaters stand over the bank columns.
+# The M8 straps stop at the banks, whose own grid ends on M6, so over the columns they remain only in the
+# channels and strips.
 lassign $::otr::centre_span centre_lly centre_ury
 set m8_offset [expr {fmod(($centre_lly + $centre_ury) / 2 - $::otr::strap_width - $::otr::core_lly, $::otr::strap_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $::otr::strap_width -spacing $::otr::strap_width \
     -pitch $::otr::strap_pitch -offset $m8_offset
-foreach channel $::otr::channels {
-    lassign $channel lly ury
-    set offset [expr {($lly + $ury) / 2 - $::otr::strap_width - $::otr::core_lly}]
-    set phase [expr {fmod(fmod($offset - $m8_offset, $::otr::strap_pitch) + $::otr::strap_pitch, $::otr::strap_pitch)}]
-    if {min($phase, $::otr::strap_pitch - $phase) < 4 * $::otr::strap_width} {
-        continue
-    }
-    add_pdn_stripe -grid top -layer M8 -width $::otr::strap_width -spacing $::otr::strap_width \
-        -pitch $::otr::strap_pitch -offset $offset -number_of_straps 1
-}
 add_pdn_stripe -grid top -layer M9 -width $::otr::strap_width -spacing $::otr::strap_width \
     -pitch $::otr::strap_pitch -offset [expr {$::otr::strap_offset - $::otr::core_llx}]
+
+# WIDE STRAPS
+# Pairs of 2 um straps, the most that M8 and M9 allow, 1 um apart. pdngen silently drops a 2 um strap that runs
+# 1.16 um from a narrow one of the other net, so they keep 1.6 um off the narrow straps.
+set wide 2.0
+set wide_space 1.0
+set clearance 1.6
+
+# M9 over the spine, one wide pair in the middle of each gap between the narrow pairs. They cross no bank, so they
+# add no via stack down to the banks and take no M7 track over the bank columns.
+set narrow_pair [expr {3 * $::otr::strap_width}]
+set gap_centre [expr {$::otr::strap_offset - $::otr::strap_width / 2 + $narrow_pair + ($::otr::strap_pitch - $narrow_pair) / 2}]
+set first [expr {$gap_centre + ceil(($::otr::spine_llx + $wide + $wide_space / 2 - $gap_centre) / $::otr::strap_pitch) * $::otr::strap_pitch}]
+set count [expr {int(floor(($::otr::spine_urx - $wide - $wide_space / 2 - $first) / $::otr::strap_pitch)) + 1}]
+add_pdn_stripe -grid top -layer M9 -width $wide -spacing $wide_space -pitch $::otr::strap_pitch \
+    -offset [expr {$first - ($wide + $wide_space) / 2 - $::otr::core_llx}] -number_of_straps $count
+
+# M8 across each strip and channel, in the widest space that the narrow straps leave there. The strips get two
+# pairs, because their CPU stages fill the rows at both edges and M5 would carry their current 6 um or more.
+proc ::otr::narrow_m8 {offset} {
+    set straps {}
+    set half [expr {$::otr::strap_width / 2}]
+    for {set y [expr {$::otr::core_lly + $offset}]} {$y < $::otr::core_ury} {set y [expr {$y + $::otr::strap_pitch}]} {
+        lappend straps [list [expr {$y - $half}] [expr {$y + $half}]] \
+            [list [expr {$y + 2 * $::otr::strap_width - $half}] [expr {$y + 2 * $::otr::strap_width + $half}]]
+    }
+    return [lsort -real -index 0 $straps]
+}
+set narrow [::otr::narrow_m8 $m8_offset]
+set bands [list [list [lindex $::otr::south_strip 1] [lindex $::otr::south_strip 3] 2] \
+    [list [lindex $::otr::north_strip 1] [lindex $::otr::north_strip 3] 2]]
+foreach channel $::otr::channels {
+    lappend bands [list {*}$channel 1]
+}
+foreach band $bands {
+    # pdngen cuts a wide strap back to the spine where it comes within 1 um of a bank.
+    lassign $band low high pairs
+    set low [expr {$low + 1.2}]
+    set high [expr {$high - 1.2}]
+    set spans {}
+    set from $low
+    foreach strap $narrow {
+        lassign $strap bottom top
+        if {$top + $clearance <= $low || $bottom - $clearance >= $high} {
+            continue
+        }
+        lappend spans [list $from [expr {$bottom - $clearance}]]
+        set from [expr {max($from, $top + $clearance)}]
+    }
+    lappend spans [list $from $high]
+    set best {0 0}
+    foreach span $spans {
+        if {[lindex $span 1] - [lindex $span 0] > [lindex $best 1] - [lindex $best 0]} {
+            set best $span
+        }
+    }
+    lassign $best bottom top
+    set width [expr {($top - $bottom - (2 * $pairs - 1) * $wide_space) / (2 * $pairs)}]
+    set width [expr {min($wide, floor($width / 0.004) * 0.004)}]
+    if {$width < $::otr::strap_width} {
+        puts "otr_top grid: no room for wide M8 straps between $low and $high"
+        continue
+    }
+    add_pdn_stripe -grid top -layer M8 -width $width -spacing $wide_space -pitch [expr {2 * ($width + $wide_space)}] \
+        -offset [expr {$bottom + $width / 2 - $::otr::core_lly}] -number_of_straps $pairs
+}
 
 # Cut pitches keep the stacked vias apart as the deck asks (V6 0.078 um, V8 0.114 um). The stacks' M6 and M7
 # pads take the size of the cut array, and the deck allows those layers 0.64 um at most across (M6.W.2, M7.W.2),
@@ -46,8 +104,40 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.12 0.12}
 define_pdn_grid -macro -cells otr_bank -name bank -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch {0.12 0.12} -max_rows 4 -max_columns 4
 
+# M8 straps over each bank tie its M9 straps together between the bank's M6 pins, one strap in each space between
+# two pin pairs, VDD and VSS in turn. They cross no via stack, so they need no M7 track.
+set rails {}
+foreach term [[::otr::master otr_bank] getMTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M6"} {
+                lappend rails [list [::otr::um [$box yMin]] [::otr::um [$box yMax]]]
+            }
+        }
+    }
+}
+set rails [lsort -real -index 0 $rails]
+set spaces {}
+foreach lower [lrange $rails 0 end-1] upper [lrange $rails 1 end] {
+    if {[lindex $upper 0] - [lindex $lower 1] > $wide + 2 * $wide_space} {
+        lappend spaces [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+    }
+}
+if {[llength $spaces] < 2} {
+    error "otr_top grid: the bank's M6 pins leave no room for M8 straps"
+}
+set rail_pitch [expr {[lindex $spaces 1] - [lindex $spaces 0]}]
+add_pdn_stripe -grid bank -layer M8 -width $wide -spacing [expr {$rail_pitch - $wide}] \
+    -pitch [expr {2 * $rail_pitch}] -offset [lindex $spaces 0]
+add_pdn_connect -grid bank -layers {M8 M9} -cut_pitch {0.12 0.12}
+
 # QUOTA SRAM
+# M5 straps every 1.08 um across the M4 bars, with stacks up to each M8 strap that crosses the table. M6 straps
+# over the table would block those stacks, and stacks from M6 to M9 would clear the M8 straps from above it.
 define_pdn_grid -macro -cells fakeregfile_64x64 -name sram -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.12 0.12} -max_rows 4 -max_columns 4
