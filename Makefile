@@ -56,6 +56,7 @@ floorplan-check: layout
 	python3 scripts/check_floorplan.py --level otr_bank --def build/otr_bank/placed.def
 	python3 scripts/check_floorplan.py --level otr_top --def build/otr_top/placed.def --lef build/otr_bank/views/otr_bank.lef
 	python3 scripts/check_floorplan.py --expect-fail tests/cases/check_floorplan
+	python3 scripts/check_floorplan.py --expect-fail tests/cases/check_floorplan_bank
 
 checks: layout
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks check-cases

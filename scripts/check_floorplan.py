@@ -25,6 +25,7 @@ ROUTING_LAYERS = {"otr_top": ("M2", "M7"), "otr_bank": ("M2", "M6")}
 BANK_PIN_LAYERS = {"M4", "M6"}
 WEST_PORTS = ("apb_", "scan_", "clk", "rst_n", "pclk", "presetn")
 EPSILON = 0.002                      # um
+PAIR_CHANNEL_UM = (4.0, 7.0)         # pin channels of the bank's register-file pairs
 
 
 class CannotRun(Exception):
@@ -247,6 +248,33 @@ def check_keep_outs(design, masters, report, halo_x, halo_y):
                      if a < ring[2] and c > ring[0] and b < ring[3] and d > ring[1]]
         if intruders:
             report.miss(f"{len(intruders)} cells inside the keep-out of {macro}, such as {intruders[0]}")
+
+
+def check_macro_pairs(design, masters, report):
+    """Every register file of the bank faces a partner across its pin channel (pins on the west edge at N)."""
+    macros = []
+    for name, component in design["components"].items():
+        if component["place"] is not None and is_macro(masters[component["master"]]):
+            macros.append((name, component["place"][2], box(component, masters)))
+    if not macros:
+        report.miss("no register file is placed")
+    low, high = PAIR_CHANNEL_UM
+    for name, orientation, (llx, lly, urx, ury) in macros:
+        if orientation not in ("N", "FN"):
+            report.miss(f"register file {name} is placed {orientation}, not N or FN")
+            continue
+        partner = None
+        for other, other_orientation, (a, b, c, d) in macros:
+            overlap = min(ury, d) - max(lly, b)
+            if other == name or other_orientation == orientation or overlap < 0.5 * (ury - lly):
+                continue
+            channel = a - urx if orientation == "FN" else llx - c
+            if low - EPSILON <= channel <= high + EPSILON:
+                partner = (other, channel)
+        if partner is None:
+            report.miss(f"register file {name} faces no partner across a pin channel of {low} to {high} um")
+        else:
+            report.note(f"{name} faces {partner[0]} across {partner[1]:.3f} um")
 
 
 def check_layers(design, level, settings, report):
@@ -497,6 +525,7 @@ def run(level, def_path, config_path, lefs):
             report.miss(f"CORE_TARGET_UTILIZATION is {settings['CORE_TARGET_UTILIZATION']}, "
                         f"not {BANK_UTILIZATION_PCT:.0f}")
         check_utilization(design, masters, report, row_height)
+        check_macro_pairs(design, masters, report)
         check_bank_pins(design, report)
     else:
         floorplan = check_banks(design, masters, report)
