@@ -58,7 +58,7 @@ def read_def(path):
     return die, straps
 
 
-def bumps(die_width, die_height, pitch, net, origin=None, along_rows=False):
+def bumps(die_width, die_height, pitch, pad, net, origin=None, along_rows=False):
     x_start, y_start = origin if origin else (pitch / 2, pitch / 2)
     if net == "VSS":
         x_start += pitch / 2
@@ -66,9 +66,10 @@ def bumps(die_width, die_height, pitch, net, origin=None, along_rows=False):
             y_start += pitch / 2
     points = []
     y = y_start
-    while y < die_height - pitch / 4:
+    # A bump stands wherever its pad lies inside the die.
+    while y + pad / 2 <= die_height:
         x = x_start
-        while x < die_width - pitch / 4:
+        while x + pad / 2 <= die_width:
             points.append((x, y))
             x += pitch
         y += pitch
@@ -103,7 +104,7 @@ def main():
     (width, height), straps = read_def(args.def_file)
     for net in ("VDD", "VSS"):
         lines = []
-        for bump in bumps(width, height, args.bump_pitch, net, args.origin, args.along_rows):
+        for bump in bumps(width, height, args.bump_pitch, args.pad, net, args.origin, args.along_rows):
             points = feed_points(straps[net], bump, args.pad)
             if not points:
                 raise SystemExit(f"power_sources.py: no {net} strap under the bump at {bump}")
