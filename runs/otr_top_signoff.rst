@@ -124,7 +124,7 @@ arrays cleared the deck and cost 1.5 points of drop at the quota table. The driv
 drivers did not bring the CPU wires under the slew limit: the far-end slew of 190 um of M7
 is set by the wire, so the next fix is a second repeater a bit, in the outer channels between
 the banks, whose rows are now kept to the spine. The constraint audit (clocks, sdc,
-constrained, exceptions) was still at 217 of 3,306 ports in its second pass after 50
+constrained, exceptions) was still at 260 of 3,306 ports in its second pass after 50
 minutes, and the run was stopped there to leave the machine to the bank's whole run.
 
 Static drop
