@@ -5,15 +5,15 @@ otr_bank,bench_read_beats_per_cycle,0.999
 otr_bank,bench_release_latency_max_cycles,6
 otr_bank,bench_request_latency_max_cycles,6
 otr_bank,bench_write_beats_per_cycle,1
-otr_bank,cell_area_um2,3034.33
-otr_bank,core_area_um2,7947.21
-otr_bank,die_area_um2,8141.36
+otr_bank,cell_area_um2,3051.26
+otr_bank,core_area_um2,7966.86
+otr_bank,die_area_um2,8160.83
 otr_bank,excepted_endpoints,0
 otr_bank,exceptions,4
-otr_bank,hold_slack_ns,0.010996
+otr_bank,hold_slack_ns,0.013604
 otr_bank,period_ns,0.909
-otr_bank,power_mw,19.0874
-otr_bank,setup_slack_ns,0.029772
-otr_bank,synth_cells,17979
+otr_bank,power_mw,19.0852
+otr_bank,setup_slack_ns,0.027824
+otr_bank,synth_cells,18220
 otr_bank,timed_endpoints,17954
-otr_bank,wire_length_um,140846
+otr_bank,wire_length_um,151889
