@@ -189,3 +189,89 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - 0, deck 0
      - not recorded
 
+Pictures
+--------
+
+``make pictures`` drew each routed level of commits 8f5c4e8 (top) and f225384 (bank) from its final DEF into ``build/pictures``
+(``scripts/unit_picture.py``). The placed standard cells are coloured by unit, the macros
+and banks are grey with their names, and the power grid, fillers, decaps and taps are left
+out. Registers keep their hierarchical names through synthesis, so they give their unit
+directly. The logic between them has no hierarchical name, and each such cell takes the unit
+of the nearest named cells through the nets (nets of more than 48 pins are not followed).
+Units with less than 1% of the cells are drawn with enlarged markers. The top's picture
+needs the bank abstract that the top was laid out with, and the script stops when a macro
+outline covers placed cells.
+
+.. image:: otr_top_units.png
+
+.. image:: otr_bank_units.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - colour
+     - instance names
+   * - otr_top
+     - upstream port, front end
+     - blue
+     - ``u_upstream_port.*``, ``u_front_end.*``
+   * - otr_top
+     - quota
+     - vermilion
+     - ``u_quota.*``
+   * - otr_top
+     - pair taps
+     - green
+     - ``gen_pair[*].u_request_tap.*``, ``gen_pair[*].u_tag_tap.*``,
+       ``u_response_path.g_pair[*].u_return_tap.*``, ``u_response_path.g_pair[*].u_response_tap.*``
+   * - otr_top
+     - response arbiter
+     - purple
+     - ``u_response_path.u_arbiter.*`` and the output registers ``u_response_path.*``
+   * - otr_top
+     - merge
+     - sky blue
+     - ``u_merge.*``
+   * - otr_top
+     - APB block
+     - pink
+     - ``u_apb_block.*``
+   * - otr_top
+     - CPU stages, north and south
+     - olive yellow
+     - ``u_cpu_*``, ``cpu_*_repeater_*``
+   * - otr_top
+     - reset and other
+     - dark grey
+     - ``u_reset_sync_*``, ``*rst_n*`` and cells that no net reaches
+   * - otr_bank
+     - credits
+     - orange
+     - ``u_read_buffer.u_credit.*``, ``u_write_response.u_credit.*``
+   * - otr_bank
+     - read tag chain
+     - blue
+     - ``u_read_chain.*``
+   * - otr_bank
+     - write tag chain
+     - vermilion
+     - ``u_write_chain.*``
+   * - otr_bank
+     - read buffer
+     - green
+     - ``u_read_buffer.*``
+   * - otr_bank
+     - write response
+     - purple
+     - ``u_write_response.*``
+   * - otr_bank
+     - sweep
+     - magenta
+     - ``u_sweep.*``
+   * - both
+     - clock tree and repair buffers
+     - light grey
+     - ``clkbuf_*``, ``hold*``, ``rebuffer*``, ``input*``, ``output*``, ``load_slew*``,
+       ``max_length*``, ``scan_*_buffer``, ``macro_clock_buffer_*``, ``*_junction`` and the like
