@@ -947,8 +947,15 @@ run through the channel into the spine and branch to each pair's latitude and to
 each strip. Each bank's ``clk`` pin sits at the middle of its pin edge, and the
 top's tree is balanced to the bank's own insertion delay from its timing view
 (about 155 ps at SS), so that the registers on both sides of a bank port see one
-clock. The bank pins are reached about 200 ps after the root and the top's own
-registers about 410 ps after it.
+clock. The tree's own estimate on the current layout puts its sinks 193 to
+376 ps after the root at SS, the bank pins at the early end. Timed flat, the
+banks' registers and the top's have the same mean arrival within about 10 ps
+(about 357 ps at SS), as the bank port budgets assume.
+
+The port registers at the strips and the spine's ends lie farthest from the
+root and are clocked about 30 to 40 ps after the mean at FF. The top's input
+budgets let data change at the mean arrival, so these inputs carry most of the
+top's hold buffers.
 
 The tree's wires are sized from M5's resistance (about 19 ohm/mm, where the
 platform estimates 51), with BUFx12f and BUFx16f branches and a BUFx24 root, and
@@ -961,7 +968,9 @@ Scan chains are first stitched by location after global placement, then
 reordered after the tree is built so that flops on one leaf follow each other. A
 shift path between two leaves carries the skew and derate of both branches, and
 reordering cut those links from about 17,000 to 2,000 and the hold buffers by
-about half.
+about half. Hold repair may use the kit's HB delay cells, which take the place
+of about three buffers each, and after global routing it mends only the ends
+that miss, since the router's clock estimate runs late at the strips.
 
 Bank port budgets
 -----------------
