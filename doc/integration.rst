@@ -9,56 +9,60 @@ bank partitions (``otr_bank``) in two columns around a spine, and 65 register-fi
 macros. The ports and registers are specified in the *Popayan-OTR interface*, and the
 design in the *Popayan-OTR specification*.
 
-The layout is being rebuilt now on a re-planned outline. The outline and the pin
-places below are from the current layout, which has reached placement. The figures
-that need a routed layout (clock arrivals, IR drop, slew) are from the last routed
-top, of commit 35edad3, on the previous outline of 274.914 x 390.420 um, and will
-change with the rebuild. Figures marked (est.) rest on the register files'
-typical-only timing and power models and are estimates.
+Every figure below names the run or file it comes from. The layout figures are from
+the routed top in ``build/otr_top`` and the bank in ``build/otr_bank``. "The top's
+whole run" is the whole sign-off run on that top (``build/signoff/otr_top``), "the
+bank's whole run" the one on that bank (``build/signoff/otr_bank/report.json``), and
+"flat timing" the run of both levels in ``build/flat_timing/summary.txt``. Figures
+marked (est.) rest on the register files' typical-only timing and power models and are
+estimates.
 
 Outline
 -------
 
 The outline follows from the bank's abstract and the settings of the top's flow
-(``flow/otr_top/geometry.tcl`` with ``flow/otr_top/config.mk``). The figures are from
-the floorplan log of the current layout
-(``build/otr_top/orfs/logs/asap7/otr_top/base/2_1_floorplan.log``) and the bank's
-abstract that it places.
+(``flow/otr_top/geometry.tcl`` with ``flow/otr_top/config.mk``). The floorplan log is
+``build/otr_top/orfs/logs/asap7/otr_top/base/2_1_floorplan.log``.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
 
    * - item
-     - current layout
+     - size
      - from
    * - die
-     - 261.036 x 417.420 um, origin at the lower left
+     - 261.090 x 417.420 um, origin at the lower left
      - floorplan log
    * - die area, height over width
-     - 108,962 um\ :sup:`2`, 1.60
+     - 108,984 um\ :sup:`2`, 1.60
      - the die
    * - core
-     - (0.972, 1.080) to (260.064, 416.340) um
+     - (0.972, 1.080) to (260.118, 416.340) um
      - floorplan log
    * - banks
-     - 89.370 x 91.260 um each, four in each column, west R0 and east MY
-     - bank abstract, ``geometry.tcl``
+     - 89.424 x 91.260 um each, four in each column, west R0 and east MY
+     - bank LEF, ``geometry.tcl``
    * - spine
-     - 80.166 um wide, x 90.522 to 170.688 um
+     - 80.112 um wide, x 90.576 to 170.688 um
      - floorplan log, ``geometry.tcl``
    * - channels between banks
      - 8.004 um, and 9.924 um at the centre (y 203.772 to 213.696 um)
      - floorplan log, ``geometry.tcl``
    * - strips at the north and south edges
-     - 12 um
-     - ``OTR_STRIP`` in ``config.mk``
+     - y 404.220 to 416.340 um and 1.080 to 13.248 um
+     - ``OTR_STRIP`` in ``config.mk``, ``geometry.tcl``
 
-The specification derives an outline of about 261 x 417 um, 1.6 times as tall as
-it is wide (section Floorplan, Top), and the top's locked limits ask for a die of at
-most 110,000 um\ :sup:`2` with a height over width of 1.5 to 1.7
-(``signoff/otr_top.limits.toml``). The current outline meets both. The previous one,
-274.914 x 390.420 um (1.42), met the area and not the aspect.
+The specification derives an outline of about 261 x 417 um, 1.6 times as tall as it is
+wide (section Floorplan, Top), and the top's locked limits ask for a die of at most
+110,000 um\ :sup:`2` with a height over width of 1.5 to 1.7
+(``signoff/otr_top.limits.toml``). The outline meets both.
+
+The bank is a hard macro of its own, with its register files in four facing pairs and
+its pins on the spine edge (specification, section Floorplan, Bank). Each of its
+interfaces has a port budget (specification, section Bank port budgets), and flat
+timing judges every bank pin in all eight placements against them. No bank pin
+reaches the chip.
 
 Pins
 ----
@@ -66,7 +70,7 @@ Pins
 Every pin is placed by the top's pin script (``flow/otr_top/pins.tcl``) at the die
 edge, 0.4 um deep. Within a group the pins are spread evenly over the free tracks of
 their layers, in the dictionary order of their names. The places below are from the
-pin placement of the current layout
+pin placement of the routed top
 (``build/otr_top/orfs/results/asap7/otr_top/base/3_2_place_iop.tcl``).
 
 .. list-table::
@@ -77,22 +81,22 @@ pin placement of the current layout
      - edge
      - layers
      - pins
-     - place along the edge, current layout
+     - place along the edge
    * - upstream AXI slave (``s_axi_``)
      - north
      - M5, M7
      - 734
-     - x 91.548 to 169.644 um, over the spine
+     - x 91.600 to 169.644 um, over the spine
    * - memory-controller master (``m_axi_``)
      - south
      - M5, M7
      - 726
-     - x 91.548 to 169.644 um, over the spine
+     - x 91.600 to 169.644 um, over the spine
    * - ``cpu_sb_in``, ``cpu_nb_out``
      - north
      - M7
      - 400 each
-     - x 2.256 to 89.424 um and x 171.792 to 258.960 um, over the bank columns
+     - x 2.256 to 89.488 um and x 171.792 to 259.024 um, over the bank columns
    * - ``cpu_sb_out``, ``cpu_nb_in``
      - south
      - M7
@@ -116,8 +120,8 @@ pin placement of the current layout
 
 The west pins all sit in the centre channel, between bank pairs 1 and 2, and their
 nets reach the spine through it. A pin of the west edge takes M4 or M6 by its track,
-so the layer of a single pin can change with the layout. Every input is timed as driven by a
-``BUFx4_ASAP7_75t_R``, clocks included, and every output as loading 10 fF
+so the layer of a single pin can change with the layout. Every input is timed as
+driven by a ``BUFx4_ASAP7_75t_R``, clocks included, and every output as loading 10 fF
 (``constraints/otr_top.sdc``).
 
 Clocks
@@ -143,17 +147,16 @@ Clocks
 The ``clk`` tree starts at the pin on the west edge, with its root buffer (BUFx24)
 beside the pin in the centre channel, and branches through the spine to each pair's
 latitude and to each strip. The top's tree is balanced to each bank's own insertion
-delay from its timing view, so the registers on both sides of a bank port see one
+delay from its timing view, so that the registers on both sides of a bank port see one
 clock. ``pclk`` drives only the APB block at the centre of the spine and its scan
 chain, and may have any phase and frequency relation to ``clk`` up to its 5 ns.
 
-The port budgets count from the mean clock arrival at our registers. The chip's
-clock tree must therefore take ``clk`` as a pin with the insertion delay below, so
-that the neighbours' registers are clocked with ours. The figures are the clock
-arrivals at the top's own registers in the fourth whole sign-off run (*Top: whole
-sign-off runs*, section Fourth run), on the previous outline, with the extracted
-parasitics and the driving cell above. The spread is the tree's own skew over those
-registers.
+The port budgets count from the mean clock arrival at our registers. The chip's clock
+tree must therefore take ``clk`` as a pin with the insertion delay below, so that the
+neighbours' registers are clocked with ours. The figures are the clock arrivals at the
+top's own registers in the top's whole run (``timing/<mode>/<corner>/sta.tsv``), with
+the extracted parasitics and the driving cell above. The spread is the tree's own skew
+over those registers.
 
 .. list-table::
    :header-rows: 1
@@ -165,28 +168,36 @@ registers.
      - ``pclk``, mean arrival
      - ``pclk``, spread
    * - SS
-     - 355 ps
-     - 26 ps (341 to 367)
-     - 298 ps
-     - 18 ps (287 to 305)
+     - 351 ps
+     - 23 ps (341 to 364)
+     - 208 ps
+     - 5 ps (206 to 210)
    * - TT
-     - 273 ps
-     - 23 ps (262 to 284)
-     - 231 ps
-     - 20 ps (220 to 240)
+     - 267 ps
+     - 18 ps (259 to 277)
+     - 161 ps
+     - 8 ps (156 to 164)
    * - FF
-     - 227 ps
-     - 26 ps (215 to 241)
-     - 193 ps
-     - 21 ps (183 to 203)
+     - 221 ps
+     - 20 ps (212 to 232)
+     - 134 ps
+     - 10 ps (128 to 138)
 
-These count 22,876 registers on ``clk`` and 70 on ``pclk``, and no bank register. A
-bank's ``clk`` pin is reached about 200 ps after the root at SS (*Top: clock tree and
-routing*, section Clock tree), and the bank's own tree adds a mean of 157 ps with
-18.9 ps of skew at SS (*Bank: whole sign-off of the routed bank*, section Timing).
-Flat timing of both levels on the layout of commit a14ef7f found the banks' registers
-clocked about 50 ps before the top's (``signoff/pending``, item ``flat_timing``), and
-met setup and hold there.
+These count 22,876 registers on ``clk`` and 70 on ``pclk``, and no bank register.
+Modes ``func`` and ``shift`` give the same arrivals.
+
+The top's clock tree log (``4_1_cts.log`` beside the floorplan log, its CTS-0901
+lines) gives the tree at SS with placement parasitics. ``clk`` reaches its sinks 193.3
+to 376.1 ps after the pin, with at most 49.3 ps of slew at a register, and ``pclk``
+214.6 to 216.9 ps after its pin, with at most 23.9 ps. The low end of the ``clk``
+range is the banks' clock pins, which the tree reaches early by the banks' own
+insertion delay. Inside the bank, the tree adds a mean of 162 ps at SS, 119 ps at TT
+and 96 ps at FF, with 27 ps of skew (the bank's whole run). The slew at the clock pins
+at TT is within the kit's 60 ps in the top's whole run, whose clocks check passed
+every item but a stale row of the pending list, and 38.1 ps in the bank (the bank's
+whole run). Flat timing found the banks' registers clocked 10 to 14 ps before the
+top's at SS (329 to 334 ps against 343 ps) and 4 to 8 ps before at FF (206 to 210 ps
+against 214 ps), and met setup and hold in both modes.
 
 The budget outside is the part of the cycle that the neighbour may take. An input
 may arrive that long after the mean clock arrival, and an output leaves the
@@ -266,83 +277,110 @@ functional use.
 Supply
 ------
 
-The block has one supply, VDD and VSS. Its supply pins are its M9 straps, 0.8 um
-wide, with VDD and VSS side by side every 15 um (VSS 1.6 um east of VDD), 18 of each
-across the die from x = 10 um (``OTR_STRAP_*`` in ``config.mk``). The M8 straps cross
-them at the same width and pitch, with one pair along the middle of the centre
-channel (``flow/otr_top/pdn.tcl``).
+The block has one supply, VDD and VSS. Its supply pins are its M9 straps, which run
+the height of the core (y 1.07 to 416.35 um). There are 22 of each net, read from the
+routed DEF (``build/otr_top/final.def``):
+
+* 17 pairs of 0.8 um across the die, VDD and VSS side by side every 15 um from
+  x = 10 um, VSS 1.6 um east of VDD (``OTR_STRAP_*`` in ``config.mk``),
+* 5 pairs of 2 um over the spine, one in the middle of each space between the narrow
+  pairs, VDD at x = 91.8 to 151.8 um and VSS 3 um east of it.
+
+Under them, M8 straps tie the M9 straps together: 0.8 um pairs every 15 um outside the
+banks, wide pairs along each strip and channel, and 2 um straps over each bank between
+its M6 supply pins (``flow/otr_top/pdn.tcl``, specification section Power grid).
+
+Supply points
+~~~~~~~~~~~~~
 
 The top's sign-off feeds the grid from flip-chip bumps, and the chip's bump map must
-give at least this feed. The pattern is generated by ``scripts/power_sources.py`` for
-the ``[power]`` section of ``signoff/otr_top.toml``, which still holds it for the
-previous outline::
-
-    python3 scripts/power_sources.py --die 274.914 390.42 --strap-offset 10 \
-        --strap-pitch 15 --strap-width 0.8 --bump-pitch 50 --pad 16
-
-For the current outline the same command with ``--die 261.036 417.42`` places the
-same grid.
+give at least this feed. The bumps stand in rows, with VDD and VSS in turn along each
+row (``[power]`` in ``signoff/otr_top.toml``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 26 16 18 18 12
+   :widths: 30 70
 
-   * - rail
-     - bump grid
-     - first bump (x, y)
-     - bumps, previous outline
-     - bumps, current outline
-     - pad
-   * - VDD
-     - 50 um square
-     - (25, 25) um
-     - 40 (5 x 8)
-     - 40 (5 x 8)
+   * - item
+     - pattern
+   * - rows
+     - 9, at y = 8.5 um and every 50 um up to 408.5 um
+   * - bumps in a row
+     - 10, 25 um apart, VDD first from the west, so each rail every 50 um
+   * - first bump
+     - VDD at (18.045, 8.5) um, VSS at (43.045, 8.5) um
+   * - bumps per rail
+     - 45
+   * - pad
      - 16 um
-   * - VSS
-     - 50 um square, offset by half a pitch
-     - (50, 50) um
-     - 35 (5 x 7)
-     - 32 (4 x 8)
-     - 16 um
+   * - place on the die
+     - each row centred, 18.045 um from the west edge to its first VDD bump and from
+       the east edge to its last VSS bump
 
-Each bump feeds the M9 strap of its net under its pad at three points, 5.333 um
-apart along the strap. The last bump of a row or column stands at least a quarter
-pitch inside the die edge.
+Each bump feeds every M9 strap of its net under its pad at three points, 5.333 um apart
+along the strap, which gives 162 VDD and 189 VSS feed points on the routed top. The
+points are generated from the routed DEF by::
 
-The static IR drop limit is 3% per rail for the whole block, shared between the
-levels because their drops add. The bank takes 1.0% and the top 2.0% (specification,
-section Power grid). Our drop is computed from ideal sources at the bump points, at
-TT and 0.70 V, so whatever drops ahead of the bumps belongs to the chip. The figures
-below are from the previous layouts of both levels.
+    python3 scripts/power_sources.py --def build/otr_top/final.def --bump-pitch 50 \
+        --pad 16 --origin 18.045 8.5 --along-rows
+
+The rows at 8.5 um and 408.5 um lie over the middle of the south and north strips. The
+strips hold the CPU stages in dense rows, and after the quota table and the banks they
+carry the highest current density of the block (3.1 and 2.6 A/mm\ :sup:`2`,
+specification, section Power grid, Currents). In the previous pattern each rail stood
+on its own 50 um grid, with VSS offset from VDD by half a pitch on both axes. That
+left the strips 35 to 45 um from the nearest VSS bump, and their current had to reach
+a VSS row along the bank columns' 0.8 um M9 straps. With that pattern no change to the
+grid alone brought the VSS drop within the top's share (specification, section Power
+grid, Bumps). With VSS in the VDD rows each rail keeps its 50 um pitch, and both rails
+have a row over each strip. A bump map with a coarser pitch or with rows off the
+strips needs a new drop analysis of the top before it is used.
+
+At the specification's estimate of 199 mW for the block at TT, 284 mA per rail
+(section Power grid, Currents), each bump carries about 6.3 mA (est.).
+
+IR-drop share
+~~~~~~~~~~~~~
+
+The static IR drop limit is 3% per rail for the whole block, divided between the
+levels because their drops add. The bank takes 1.0% and the top 2.0%, 14.0 mV per rail
+at TT and 0.70 V (specification, section Power grid). Our drop is computed from ideal
+sources at the feed points above, so whatever drops ahead of the bumps belongs to the
+chip. The top's sign-off counts the quota table at 1.0 mW and each bank at the
+19.09 mW of the bank's whole run, as the power check of the top's whole run notes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 22 22 34
+   :widths: 10 10 24 24 32
 
    * - level
      - share
-     - VDD, current
-     - VSS, current
+     - VDD
+     - VSS
      - from
    * - bank
      - 1.0%
-     - 0.92%, 6.47 mV (est.)
-     - 0.94%, 6.6 mV (est.)
-     - *Bank: static drop*, section Finer feed from the top, a west bank
+     - 0.44%, 3.1 mV (est.)
+     - 0.58%, 4.06 mV (est.)
+     - the bank's whole run
    * - top
      - 2.0%
-     - 9.54%, 66.7 mV (est.)
-     - 5.63%, 39.4 mV (est.)
-     - *Top: whole sign-off runs*, section Fourth run
+     - 2.33%, 16.3 mV (est.)
+     - 2.31%, 16.2 mV (est.)
+     - the top's whole run (``ir/VDD.log``, ``ir/VSS.log``)
 
-The top's share is not met. The worst points are at the quota table, which is fed
-only through its thin M5 macro straps, and on the previous outline the VSS bumps left
-the north and south strips about 40 um from the nearest VSS bump. The fixes under study are M6 straps
-over the quota table, a second set of M9 straps over the spine and a bump pattern
-that reaches the strips for both rails, so the pattern above may change. The block
-drew 52.2 mW at TT on the bench's sustained workload in that run's drop analysis
-(est.).
+The top's share is not met. Its worst points are at the east ends of the strips, the
+VDD one in the north-east corner at (259.7, 416.1) um and the VSS one in the
+south-east corner at (259.0, 1.6) um. With the previous bump pattern and grid the top
+read 9.54% and 5.63%, at the quota table (*Top: whole sign-off runs*, section Fourth
+run). If the chip's bump map gives less feed than the pattern above, in particular at
+the east ends of the strips, the top's drop grows.
+
+The bank drew 19.1 mW at TT on the bench's sustained workload (the bank's whole run,
+est.). In the top's whole run the top's own cells drew 44.5 mW at TT on the same
+workload, the sum over ``power/instances.tsv`` (est.). Sign-off adds the quota table's
+1.0 mW and each bank's 19.09 mW to that, about 198 mW for the block, which agrees with
+the specification's 199 mW.
 
 Keep-outs
 ---------
@@ -363,20 +401,20 @@ the banks use M1 to M6 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER`` and the gri
        via stacks from M9 to the banks' M6 supply pins
      - no routing and no placement
    * - M8
-     - horizontal straps, 0.8 um pairs every 15 um
+     - horizontal straps, 0.8 um pairs every 15 um, wide pairs along the strips and
+       channels, 2 um straps every 5.4 um over the banks
      - no routing
    * - M9
      - vertical straps, which are the supply pins, with the bumps on them
-     - the bump connections. Chip wires only in the gaps between our strap pairs
-       (12.6 um of every 15 um), clear of the bump pads, and never cutting or
-       narrowing a strap
+     - the bump connections. Chip wires only in the gaps between our straps (12.6 um
+       between two narrow pairs, 3.8 um on each side of a wide pair over the spine),
+       clear of the bump pads, and never cutting or narrowing a strap
 
 Our extraction sees no wire above our own, so chip wires on M9 over the outline need
-a timing check of their own. We set no halo around the outline, and our cells
-stand up to the core edge, 0.972 um inside the die in x and 1.080 um in y (floorplan
-log). The
-neighbours' wires should meet each pin on its own layer and track, and for the CPU
-bus that means keeping the chip's M7 tracks at the pins' x free up to our edge.
+a timing check of their own. We set no halo around the outline, and our cells stand up
+to the core edge, 0.972 um inside the die in x and 1.080 um in y (floorplan log). The
+neighbours' wires should meet each pin on its own layer and track, and for the CPU bus
+that means keeping the chip's M7 tracks at the pins' x free up to our edge.
 
 CPU pass-through bus
 --------------------
@@ -388,31 +426,34 @@ on the south edge, over the west bank column. The northbound bus enters at
 the east bank column. Bit *k* of a bus has the same x on both edges, so each bit
 crosses straight.
 
-Each bit passes two flops on ``clk``, one in the strip at each edge and nothing
-between them but the wire and its repeater. A bit taken from ``cpu_sb_in[k]`` at
-edge *t* is driven on ``cpu_sb_out[k]`` from edge *t* + 1 and taken by the receiver
-at edge *t* + 2, and the northbound bus behaves the same way. The latency is fixed
-at two cycles. The flops have no reset, and in shift mode they are scan flops and
-the outputs carry scan data. Both ends must be on ``clk`` within the 455 ps budget.
+Each bit passes two flops on ``clk``, one in the strip at each edge, and between them
+only the wire and its repeaters. A bit taken from ``cpu_sb_in[k]`` at edge *t* is
+driven on ``cpu_sb_out[k]`` from edge *t* + 1 and taken by the receiver at edge
+*t* + 2, and the northbound bus behaves the same way. The latency is fixed at two
+cycles, which the bench's ``+test=cpu_bus`` run checks for every bit. The flops have
+no reset, and in shift mode they are scan flops and the outputs carry scan data. Both
+ends must be on ``clk`` within the 455 ps budget.
 
 The pin order is a hand-off view, ``doc/cpu_pin_order.csv``, with each pin's edge,
-layer and centre. Bit 0 is the westmost of each bus. In the current layout the pins
-are on M7, 0.192 um apart at about two thirds of the steps and 0.128 um apart at the
-rest, and 3.3 to 3.4 um apart at the six places where they skip the M7 tracks under
-the M9 straps, which the via stacks to the banks take. The top's pin script writes
-the file at the floorplan, and the sign-off run and ``make handoff`` compare the
-committed copy with the one just built. The cluster and the controller side must
-place their own pins in the same order.
+layer and centre. Bit 0 is the westmost of each bus, and every pin is on M7. The pins
+stand 0.128 um (two M7 tracks) or 0.192 um (three) apart, 0.171 um on average between
+the skips, and 3.26 to 3.39 um apart at the six places in each column where they skip
+the M7 tracks under the M9 straps, which the via stacks to the banks take. The top's
+pin script writes the file at the floorplan, and the sign-off run and ``make handoff``
+compare the committed copy with the one just built. The cluster and the controller
+side must place their own pins in the same order.
 
-No cell can stand over a bank, so each bit's wire runs on M7 over its bank column
-between the strips, about 195 um on each side of the centre channel on the current
-outline (``geometry.tcl``). The first flop drives the wire through a drive-8 inverter
-beside it, and one BUFx8 repeater per bit in the centre channel halves it
-(``flow/otr_top/cpu_stages.tcl``). Every stage cell stands within 10 um of its pin.
-In the fourth whole sign-off run, on the previous outline with halves of about
-190 um, 14 pins of these wires were over the 320 ps slew limit at SS, at most 331 ps.
-The next fix is a second repeater per bit in the outer channels between the banks,
-which changes neither the pins nor the latency.
+No cell can stand over a bank, so each bit's wire runs on M7 over its bank column,
+about 390 um from strip to strip. The first flop drives it through a drive-8 inverter
+beside it, and a BUFx8 repeater per bit stands in each of the three channels between
+the banks, under the bit's pin (``flow/otr_top/cpu_stages.tcl``). The log of the
+tap-cell step (``2_3_floorplan_tapcell.log``) places them in the channels from y =
+304.956, 203.772 and 104.508 um, 4,800 cells in all with the flops and wire drivers.
+The hops are about 107, 100, 100 and 107 um, with a worst slew of 137 ps at SS by the
+specification's estimate with the worst extraction (section CPU pass-through wires,
+Repeater placement), against the library's 320 ps. The repeaters change neither the
+pins nor the latency. In the top's whole run no pin had more than 180 ps of slew at SS
+(``timing/func/SS/max_slew.rpt``), so every CPU wire meets the limit.
 
 Duties of the neighbours
 ------------------------
@@ -454,12 +495,11 @@ Burst splitting
 
 Writes of every legal length are forwarded whole under one write tag, with one B
 returned per AW. Reads of one or two beats are forwarded unchanged but for the ID
-and ``AxLOCK``. Longer reads are
-split into pieces of at most two beats, each under its own tag in the same bank, and
-the pieces of one read leave one after another. The controller therefore sees
-``m_axi_arlen`` of 0 or 1 only. INCR and FIXED reads keep their burst type, and a
-WRAP read leaves as single-beat INCR pieces at the wrapped addresses. The piece
-addresses are given in the interface, section Reads.
+and ``AxLOCK``. Longer reads are split into pieces of at most two beats, each under
+its own tag in the same bank, and the pieces of one read leave one after another. The
+controller therefore sees ``m_axi_arlen`` of 0 or 1 only. INCR and FIXED reads keep
+their burst type, and a WRAP read leaves as single-beat INCR pieces at the wrapped
+addresses. The piece addresses are given in the interface, section Reads.
 
 Write data and quota
 ~~~~~~~~~~~~~~~~~~~~
@@ -473,48 +513,53 @@ of 0 is refused.
 Hand-off
 --------
 
-``make handoff`` builds both levels to GDS (``make layout``) and copies the views
-into ``build/handoff``. It fails if the CPU bus pin order just built differs from the
-committed one.
+``make handoff`` builds both levels to GDS (``make layout``), writes each level's
+timing views and the constraints of each mode, and copies the views into
+``build/handoff/otr_bank`` and ``build/handoff/otr_top``. Every view comes from the
+level's final database (``VIEW_STAGE`` = ``6_final`` in both levels' flow settings),
+and the timing views are written with its extracted parasitics. The target fails if the
+CPU bus pin order just built differs from the committed one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 32 50
+   :widths: 16 36 48
 
    * - view
      - files, per level
      - contents
    * - GDS
-     - ``otr_bank/final.gds``, ``otr_top/final.gds``
+     - ``final.gds``
      - layout of each level, the top with the banks merged. The register-file
        macros are empty cells (``GDS_ALLOW_EMPTY`` in each level's flow
        settings), so the chip must bring their layout
    * - netlist
-     - ``otr_bank/final.v``, ``otr_top/final.v``
+     - ``final.v``
      - routed Verilog of each level
    * - SPEF
-     - ``otr_bank/final.spef``, ``otr_top/final.spef``
-     - parasitics extracted by the flow from each level's routing
+     - ``final.spef``
+     - parasitics extracted from each level's routing. One set of RC rules serves
+       every corner, so one file serves SS, TT and FF
    * - LEF
-     - ``otr_bank/otr_bank.lef``
-     - abstract of the bank, pins and blockages, placeable R0 and MY
+     - ``otr_bank.lef``, ``otr_top.lef``
+     - abstract of each level, pins and blockages. The bank is placeable R0 and MY
    * - Liberty
-     - ``otr_bank/otr_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing views of the bank, each written in a session of its own (est.)
+     - ``otr_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``, and the same for
+       ``otr_top``
+     - timing views at each corner, each written in a session of its own (est.)
    * - SDC
-     - ``otr_bank/otr_bank.sdc``, ``otr_top/otr_top.sdc``
-     - constraints of each level, chosen by ``TIMING_MODE`` (``func`` or
-       ``shift``). The top's constraints hold the port budgets above
+     - ``otr_bank_func.sdc``, ``otr_bank_shift.sdc``, and the same for ``otr_top``
+     - constraints of each mode as the timer reads them on the final database,
+       written flat. The top's hold the port budgets above
    * - CPU bus pin order
      - ``otr_top/cpu_pin_order.csv``
      - each ``cpu_`` pin with its edge, layer and centre
 
-The top's own abstract and timing view are not written yet, so the chip has the top's
-pin places from its layout and, for the CPU bus, from the pin order. The top's SDC
-takes the mean clock arrival from a procedure of the sign-off command
-(``at_mean_arrival``), which a chip timing session must load before it reads the
-file. Flat timing of both levels (``make flat-timing``) writes its reports to
-``build/flat_timing``, and ``make handoff`` does not collect them.
+The mode constraints are written out by the timer, so a chip timing session reads them
+without the sign-off command's procedures. Each budget that counts from the mean clock
+arrival refers to the clock pin of one of our registers (``-reference_pin``). Flat
+timing of both levels (``make flat-timing``) writes its reports to
+``build/flat_timing``, and ``make handoff`` does not collect them. Excerpts of the
+hand-off reports, with the commands that build them, are in *Hand-off excerpts*.
 
 Estimates
 ---------
@@ -524,8 +569,8 @@ their power is taken at 1.5 mW (128x64) and 1.0 mW (64x64) each. These figures r
 on them and are estimates:
 
 * every slack figure at either level, flat timing included,
-* the bank's Liberty views, whose arcs include the register-file paths,
-* the block's power and the static IR drop of both levels.
+* the Liberty views of both levels, whose arcs include the register-file paths,
+* the block's power, the current per bump and the static IR drop of both levels.
 
 The clock arrivals, pin places, bump pattern and the latencies in cycles do not rest
 on them.

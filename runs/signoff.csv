@@ -17,3 +17,23 @@ otr_bank,setup_slack_ns,0.027824
 otr_bank,synth_cells,18220
 otr_bank,timed_endpoints,17954
 otr_bank,wire_length_um,151889
+otr_top,bench_ar_per_cycle,1
+otr_top,bench_aw_per_cycle,1
+otr_top,bench_read_beats_per_cycle,0.999
+otr_top,bench_release_latency_max_cycles,6
+otr_top,bench_request_latency_max_cycles,6
+otr_top,bench_write_beats_per_cycle,1
+otr_top,cell_area_um2,14235.5
+otr_top,core_area_um2,107613
+otr_top,die_area_um2,108984
+otr_top,die_aspect,1.59876
+otr_top,excepted_endpoints,280
+otr_top,exceptions,16
+otr_top,hold_slack_ns,0.005425
+otr_top,max_delays_ns,0.909
+otr_top,period_ns,0.909
+otr_top,power_mw,198.184
+otr_top,setup_slack_ns,0.041372
+otr_top,synth_cells,55224
+otr_top,timed_endpoints,100372
+otr_top,wire_length_um,1.61876e+06
