@@ -12,7 +12,51 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [::otr::setting OTR_M5_PITCH] -offset 1.5
+set m5_pitch [::otr::setting OTR_M5_PITCH]
+set m5_pair 0.312
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.5
+
+# The pitch runs out 9 um short of the core's east edge, where the last cells of each row then drew their current
+# along the M2 rails (about 4 mV more drop there than 10 um to the west). One more pair stands as far in from the
+# east edge as the first does from the west.
+set m5_east [expr {$::otr::core_urx - $::otr::core_llx - 1.5 - 0.192}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_east -number_of_straps 1
+
+# The pitch also falls on the banks beside the spine and on the quota table, where the straps are cut, so the
+# spine's cells next to them stood up to 10 um from a strap. The clock buffers and gates there then read the worst
+# drop (17.8 mV east of the table, 16.1 mV at the spine's west edge). Each gap wider than half the pitch beside
+# the spine's edges and the table's sides gets one more pair in its middle.
+proc ::otr::m5_gap_middle {edge side pitch pair} {
+    # Left edges of the pattern's pairs stand at first + k * pitch.
+    set first [expr {$::otr::core_llx + 1.5 - 0.06}]
+    if {$side eq "east"} {
+        set other [expr {$first + (floor(($edge - $first) / $pitch) + 1) * $pitch}]
+    } else {
+        set other [expr {$first + (ceil(($edge - $pair - $first) / $pitch) - 1) * $pitch + $pair}]
+    }
+    if {abs($other - $edge) < $pitch / 2} {
+        return {}
+    }
+    return [expr {($edge + $other) / 2}]
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        set sram_box [$inst getBBox]
+    }
+}
+set halo 1.0
+set flanks [list [list $::otr::spine_llx east] [list $::otr::spine_urx west] \
+    [list [expr {[::otr::um [$sram_box xMin]] - $halo}] west] [list [expr {[::otr::um [$sram_box xMax]] + $halo}] east]]
+foreach flank $flanks {
+    set middle [::otr::m5_gap_middle {*}$flank $m5_pitch $m5_pair]
+    if {$middle eq ""} {
+        continue
+    }
+    add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+        -offset [expr {$middle - $m5_pair / 2 + 0.06 - $::otr::core_llx}] -number_of_straps 1
+    puts [format "otr_top grid: M5 pair at %.3f um beside the macro edge at %.3f um" $middle [lindex $flank 0]]
+}
 
 # One M8 pair runs along the middle of the centre channel, where the CPU repeaters stand over the bank columns.
 # The M8 straps stop at the banks, whose own grid ends on M6, so over the columns they remain only in the
