@@ -119,3 +119,5 @@ export PRE_FINAL_REPORT_TCL = $(OTR_FLOW)/pre_final_report.tcl
 # The chip places the routed top, so its abstract and timing views come from the
 # final database and its extracted parasitics.
 export VIEW_STAGE = 6_final
+# The typical view reads the bank's typical view; the register file has only one.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(OTR_BANK_VIEWS)/otr_bank_TT.lib $(OTR_SRAM_LIB)
