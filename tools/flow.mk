@@ -14,7 +14,7 @@
 # later stage starts from the last one that is up to date.
 
 LEVEL ?= otr_bank
-NUM_CORES ?= 5
+NUM_CORES ?= 8
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD := $(ROOT)/build/$(LEVEL)
