@@ -98,6 +98,7 @@ signoff: layout
 	status=0; \
 	$(SIGNOFF) run signoff/otr_bank.toml || status=1; \
 	$(SIGNOFF) run signoff/otr_top.toml || status=1; \
+	$(MAKE) --no-print-directory -f scripts/checks.mk check-ir-split || status=1; \
 	$(MAKE) --no-print-directory -k floorplan-check flow-check equivalence checks flat-timing || status=1; \
 	exit $$status
 
