@@ -365,16 +365,18 @@ chip. The top's sign-off counts the quota table at 1.0 mW and each bank at the
      - the bank's whole run
    * - top
      - 2.0%
-     - 2.33%, 16.3 mV (est.)
-     - 2.31%, 16.2 mV (est.)
-     - the top's whole run (``ir/VDD.log``, ``ir/VSS.log``)
+     - 1.88%, 13.1 mV (est.)
+     - 1.85%, 13.0 mV (est.)
+     - the top's IR run on the layout of commit ef0cc7d (``ir/VDD.log``, ``ir/VSS.log``)
 
-The top's share is not met. Its worst points are at the east ends of the strips, the
-VDD one in the north-east corner at (259.7, 416.1) um and the VSS one in the
-south-east corner at (259.0, 1.6) um. With the previous bump pattern and grid the top
-read 9.54% and 5.63%, at the quota table (*Top: whole sign-off runs*, section Fourth
-run). If the chip's bump map gives less feed than the pattern above, in particular at
-the east ends of the strips, the top's drop grows.
+Both shares are met, the top's by about 1 mV. The top's worst points are in the
+strips, the VDD one in the north strip at (51.7, 414.5) um, between the VDD bumps at
+18 and 68 um, and the VSS one in the south strip at (213.4, 2.2) um. The grid before
+the M5 pairs at the pattern's ends and beside the macros read 2.33% and 2.31% at the
+strips' east ends (*Top: static drop at the ends of the M5 pattern*), and the one
+before that 9.54% and 5.63% at the quota table (*Top: whole sign-off runs*, section
+Fourth run). If the chip's bump map gives less feed than the pattern above, in
+particular over the strips, the top's drop grows past its share.
 
 The bank drew 19.1 mW at TT on the bench's sustained workload (the bank's whole run,
 est.). In the top's whole run the top's own cells drew 44.5 mW at TT on the same

@@ -724,7 +724,8 @@ rail's on a 50 um grid with 16 um pads.
      - every row
      - M5
    * - M5
-     - 0.12 um, each net every 10.8 um
+     - 0.12 um, each net every 10.8 um, and one pair more at the core's east edge and
+       in each gap that the banks and the quota table cut in the pitch beside the spine
      - outside the banks
      - M8, by stacks of at most 4 x 4 cuts
    * - M8
@@ -843,6 +844,15 @@ Straps
   VSS drop 6 mV worse at 1.0 mW. The spine's wide M9 straps and the bumps' extra feed
   points carry the rest.
 
+* M5 carries each row's current to M8 from at most half a pitch (5.4 um) of M2 rail,
+  whose 0.018 um rails have 46 ohm/um. Where the pattern ends or is cut, that fails:
+  its 10.8 um pitch from 1.5 um inside the west edge runs out 9 um short of the east
+  edge, and the straps that fall on the banks beside the spine and on the quota table
+  are cut there. One more pair stands 1.5 um inside the east edge, and one in the middle
+  of each gap wider than half the pitch beside the spine's edges and the table's sides
+  (at 95.1, 139.3 and 167.7 um on the current outline). Without them the rows' ends and
+  the clock gates and leaf buffers next to the macros read 16 to 18 mV.
+
 Wide straps keep 1.6 um from the 0.8 um straps of the other net and 1.2 um from the
 banks, because the grid generator drops or cuts back straps that come closer. Every
 added stack down to M5 stands at an M5 strap's x, where the centre channel's M8 pair
@@ -930,9 +940,11 @@ strips on the 417 um top are to be measured there.
      - 3.31%
      - 3.21%
 
-The grid alone does not bring the top within its share. The remaining worst points are
-the strips' far ends and corners, over 40 um from the nearest bump of their rail, and,
-with the banks counted, the banks' feed points at 12 to 17 mV. With the quota table at
+The table was made on the earlier outline (275 x 390 um), before the bump rows were
+put over the strips and before the M5 pairs at the pattern's ends and gaps. On the
+current outline with both, sign-off reads 1.88% (VDD, north strip) and 1.85% (VSS,
+south strip), within the share by about 1 mV (*Top: static drop at the ends of the M5
+pattern* in the run records). With the quota table at
 the Liberty's power as well as the estimate, the table is the worst point (32 mV on
 VDD), so sign-off must read the table's Liberty without internal power, as it does at
 the bank. These are estimates on the abstract SRAM models and the banks' own power
