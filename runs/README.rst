@@ -188,11 +188,47 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - not recorded
      - 0, deck 0
      - not recorded
+   * - otr_bank
+     - re-planned outline 89.4 x 91.3 um, per-interface port budgets (``otr_bank_outline.rst``), release run
+     - GDS, sign-off
+     - +26.5 (flow), sign-off +27.8
+     - 0
+     - sign-off +13.6
+     - not recorded
+     - 0, deck 0
+     - 3,051
+   * - otr_top
+     - new outline 261.1 x 417.4 um, CPU repeaters, hold repair of missing ends, new grid (``otr_top_closure.rst``, commit 8f5c4e8)
+     - GDS, sign-off
+     - +31.7 (flow), sign-off +41.4
+     - 0
+     - sign-off +5.4 (3,259 hold buffers)
+     - not recorded
+     - 0, deck 0
+     - 14,236
+   * - otr_top
+     - M5 pair at the core's east edge (``otr_top_ir.rst``, run 5)
+     - GDS, drop check
+     - +38.0 (flow)
+     - 0
+     - not run
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_top
+     - M5 pairs in the gaps beside the macros (``otr_top_ir.rst``, run 6, commit ef0cc7d), release run (``release.rst``)
+     - GDS, sign-off
+     - +29.2 (flow), sign-off +30.6
+     - 0
+     - sign-off +6.2 (3,507 hold buffers)
+     - 190 (global route, none short of tracks)
+     - 0, deck 0
+     - 14,298
 
 Pictures
 --------
 
-``make pictures`` drew each routed level of commits 8f5c4e8 (top) and f225384 (bank) from its final DEF into ``build/pictures``
+``make pictures`` drew each routed level of commits ef0cc7d (top) and f225384 (bank) from its final DEF into ``build/pictures``
 (``scripts/unit_picture.py``). The placed standard cells are coloured by unit, the macros
 and banks are grey with their names, and the power grid, fillers, decaps and taps are left
 out. Registers keep their hierarchical names through synthesis, so they give their unit

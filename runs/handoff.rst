@@ -22,31 +22,27 @@ with the routed bank in ``build/otr_bank``. Every bank passes in both modes at S
 FF with no pin outside its window. The verdict lines for ``func`` at SS::
 
     mode   corner bank  mean_ns  setup_ns  hold_ns  pin_setup_ns  pin_hold_ns  judged  held  via_port  outside  budget
-    func   slow      0   0.3304    0.0408   0.0348        0.1166       0.1119     623     2        16        0  PASS
-    func   slow      1   0.3290    0.0408   0.0348        0.1012       0.1355     623     2        16        0  PASS
-    func   slow      2   0.3323    0.0408   0.0348        0.1416       0.1188     623     2        16        0  PASS
-    func   slow      3   0.3311    0.0408   0.0348        0.0921       0.1320     623     2        16        0  PASS
-    func   slow      4   0.3336    0.0408   0.0348        0.0961       0.1148     623     2        16        0  PASS
-    func   slow      5   0.3338    0.0408   0.0348        0.1132       0.1222     623     2        16        0  PASS
-    func   slow      6   0.3324    0.0408   0.0348        0.1151       0.1222     623     2        16        0  PASS
-    func   slow      7   0.3312    0.0408   0.0348        0.1068       0.1300     623     2        16        0  PASS
+    func   slow      0   0.3450    0.0407   0.0348        0.1391       0.1035     623     2        16        0  PASS
+    func   slow      1   0.3451    0.0407   0.0348        0.1244       0.1244     623     2        16        0  PASS
+    func   slow      2   0.3459    0.0408   0.0348        0.1434       0.1143     623     2        16        0  PASS
+    func   slow      3   0.3470    0.0408   0.0348        0.1305       0.1330     623     2        16        0  PASS
+    func   slow      4   0.3537    0.0407   0.0348        0.1399       0.1032     623     2        16        0  PASS
+    func   slow      5   0.3539    0.0407   0.0348        0.1240       0.1322     623     2        16        0  PASS
+    func   slow      6   0.3599    0.0408   0.0348        0.1467       0.1166     623     2        16        0  PASS
+    func   slow      7   0.3601    0.0408   0.0348        0.1361       0.1208     623     2        16        0  PASS
 
 and the run's verdict::
 
     flat_timing: budget PASS, 0 bank pins outside their windows in func slow, func fast, shift slow, shift fast
 
-The smallest margin is at ``r_rsp_valid`` of bank 4 in ``func`` at SS, whose outside
-took 0.6498 ns of a window that ends at 0.65 ns. Next come the status and credit
-outputs at FF, where the top asks up to 12.5 ps of hold past the mean (``stray_b`` of
-bank 2) against the 20 ps they hold, and ``r_ret_valid`` of bank 4 at SS, which
-arrived 0.510 ns after the bank's mean clock against 0.52 ns. At the response payloads
-the top asked at most 34 ps of hold against 70 ps. The earlier run on the top of run 2
-(*Top: new outline, CPU repeaters, hold buffers and grid*), in
-``build/flat2/summary.txt``, passed as well.
+The run timed the top of commit ef0cc7d (its layout rebuilt unchanged by commit
+89157f4) with the bank of commit f225384. The earlier runs on the previous top layouts
+(*Top: new outline, CPU repeaters, hold buffers and grid*) passed as well.
 
 Built by::
 
-    make handoff        # build/handoff/otr_bank/otr_bank.lef, otr_bank_{SS,TT,FF}.lib
+    make handoff        # build/handoff/otr_bank/otr_bank.lef, otr_bank_{SS,TT,FF}.lib,
+                        # and the same for otr_top in build/handoff/otr_top
     make flat-timing    # build/flat_timing/summary.txt
 
 CPU pass-through bus pin order
@@ -112,7 +108,7 @@ Flat timing
 -----------
 
 From the same run as the budgets above (``build/flat_timing/summary.txt``), in ps.
-Over all endpoints the worst slack was +40.7 ps for setup (``func`` at SS) and +4.8 ps
+Over all endpoints the worst slack was +39.9 ps for setup (``func`` at SS) and +2.7 ps
 for hold (FF), both on paths of the top. Each figure below is the worst of the bank's
 own registers and of the paths through its pins, and the last column but one gives the
 pins alone at SS in ``func``. At SS the worst paths lie inside the bank and are the
@@ -129,60 +125,60 @@ same in every placement. The budget column covers both modes at both corners.
      - pins, ``func`` SS
      - budget
    * - 0
-     - +40.8 / +34.8
-     - +300.5 / +14.2
-     - +4,788 / +34.8
-     - +5,352 / +14.2
-     - +116.6 / +111.9
+     - +40.7 / +34.8
+     - +291.6 / +14.2
+     - +5,594 / +34.8
+     - +5,746 / +14.2
+     - +139.1 / +103.5
      - PASS
    * - 1
-     - +40.8 / +34.8
-     - +291.4 / +14.2
-     - +4,860 / +34.8
-     - +5,371 / +14.2
-     - +101.2 / +135.5
+     - +40.7 / +34.8
+     - +295.0 / +14.2
+     - +5,579 / +34.8
+     - +5,750 / +14.2
+     - +124.4 / +124.4
      - PASS
    * - 2
      - +40.8 / +34.8
-     - +327.3 / +14.2
-     - +4,961 / +34.8
-     - +5,438 / +14.2
-     - +141.6 / +118.8
+     - +319.1 / +14.2
+     - +5,601 / +34.8
+     - +5,774 / +14.2
+     - +143.4 / +114.3
      - PASS
    * - 3
      - +40.8 / +34.8
-     - +287.9 / +14.2
-     - +5,034 / +34.8
-     - +5,457 / +14.2
-     - +92.1 / +132.0
+     - +317.2 / +14.2
+     - +5,605 / +34.8
+     - +5,772 / +14.2
+     - +130.5 / +133.0
      - PASS
    * - 4
-     - +40.8 / +34.8
+     - +40.7 / +34.8
      - +335.9 / +14.2
-     - +4,993 / +34.8
-     - +5,468 / +14.2
-     - +96.1 / +114.8
+     - +5,654 / +34.8
+     - +5,802 / +14.2
+     - +139.9 / +103.2
      - PASS
    * - 5
-     - +40.8 / +34.8
-     - +315.7 / +14.2
-     - +4,978 / +34.8
-     - +5,452 / +14.2
-     - +113.2 / +122.2
+     - +40.7 / +34.8
+     - +324.3 / +14.2
+     - +5,618 / +34.8
+     - +5,779 / +14.2
+     - +124.0 / +132.2
      - PASS
    * - 6
      - +40.8 / +34.8
-     - +304.1 / +14.2
-     - +4,942 / +34.8
-     - +5,408 / +14.2
-     - +115.1 / +122.2
+     - +309.2 / +14.2
+     - +5,601 / +34.8
+     - +5,764 / +14.2
+     - +146.7 / +116.6
      - PASS
    * - 7
      - +40.8 / +34.8
-     - +290.8 / +14.2
-     - +4,867 / +34.8
-     - +5,392 / +14.2
-     - +106.8 / +130.0
+     - +300.5 / +14.2
+     - +5,591 / +34.8
+     - +5,755 / +14.2
+     - +136.1 / +120.8
      - PASS
 
 Every slack here rests on the register files' typical-only timing views and is an
