@@ -1,0 +1,103 @@
+Release 1.0: release runs and the clean sign-off
+================================================
+
+Release 1.0 is built from commit 89157f4. Its RTL is the one frozen at commit 57f2267.
+The bank's layout is unchanged since commit f225384, and the top's is the one of commit
+ef0cc7d (*Top: static drop at the ends of the M5 pattern*). The design is not signed
+off: the bank's mutant score stays under its bar, and the top's levels check follows
+the bank's open verdict. Every other check passes at both levels.
+
+Release runs
+------------
+
+Both levels were taken through ``signoff run signoff/NAME.toml --release`` on the final
+layouts in ``build/``, one at a time, each with its own ``--out``. A release run applies
+every check of a whole run, compares the figures with ``runs/signoff.csv``, and fails
+on any open item.
+
+Bank (``-j 6``, 23 minutes)::
+
+    FAIL  mutants      1 of 2 items passed, 1357 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    ...
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL otr_bank (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top (``-j 8``, 104 minutes, the drop runs' layout)::
+
+    PASS  slack        42 of 42 items passed, 952 s
+    PASS  ir           2 of 2 items passed, 2668 s
+    PASS  drc          3 of 3 items passed, 6019 s
+    PASS  mutants      2 of 2 items passed, 6052 s
+    PASS  sdc          23 of 23 items passed, 6120 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail otr_bank: build/signoff/otr_bank.release/report.json says FAIL [open: the bank's whole run on its current GDS is OPEN, on its mutant score alone (otr_bank:mutants:all)]
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL otr_top (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, faults
+
+The top's figures from this run, all within the record's tolerance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, ``func`` SS / TT / FF
+     - +30.6 / +159.9 / +235.4 ps (est.)
+   * - hold slack, ``func`` SS / TT / FF
+     - +24.1 / +11.7 / +6.2 ps (est.)
+   * - setup slack, ``shift`` SS
+     - +386.6 ps (est.)
+   * - clock latency, skew, port skew, clock slew
+     - 370 ps, 23.8 ps, 9.7 ps, 38.3 ps
+   * - static drop VDD, VSS
+     - 1.88%, 1.85% (est.)
+   * - power at TT on the workload
+     - 198.5 mW, the banks at 19.09 mW each (est.)
+   * - cells (synthesis, top level / all levels)
+     - 55,224 / 200,803
+   * - die, height over width, cell area, utilisation
+     - 108,984 um\ :sup:`2`, 1.60, 14,298 um\ :sup:`2`, 74.3%
+   * - DRC and router violations
+     - 0 and 0 (DRC on 227 of 1,134 windows, 110,538 markers in 17 rules that stock
+       blocks break too, not judged)
+   * - mutants, all / control (top's own draw)
+     - 90.0%, passed; line and branch coverage 99.9% and 98.6%
+
+Every other check of the two runs passed, the constraint audit (``clocks``, ``sdc``,
+``constrained``, ``exceptions``) and LVS included. The verdicts are the expected ones
+for the two open items in ``signoff/pending``, and nothing else failed.
+
+Clean sign-off
+--------------
+
+A clean checkout of commit 89157f4 in a folder of its own, with an empty HOME, was built
+and signed off in two steps. ``make layout`` (both levels to GDS from the RTL) took 1,537 s
+and gave the same final DEF and netlist as the build in ``build/`` at both levels, byte
+for byte. ``make signoff`` then took 10,118 s (2 h 49 min) and ended with exit 0::
+
+    SIGNOFF OPEN otr_bank (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN otr_top (not signed off): 29 passed; open: levels; not applicable: lock, frozen, antenna, faults
+    check_ir_split: VDD bank 0.44 % + top 1.88 % = 2.32 % (at most 3.0 %) PASS
+    check_ir_split: VSS bank 0.58 % + top 1.85 % = 2.43 % (at most 3.0 %) PASS
+    flat_timing: slack PASS, worst setup 0.0399 ns, worst hold 0.0027 ns
+    flat_timing: budget PASS, 0 bank pins outside their windows in func slow, func fast, shift slow, shift fast
+    make signoff exit 0
+
+The floorplan rules, the routed-flow check, the equivalence of both routed netlists with
+their RTL, the four-state run, scan shift, SLVT share, latency per bank and every bad
+case passed in the same run. The whole runs' figures equal the release runs'.
+
+Three things about this run are noted here:
+
+* ``lock`` is not applicable in the clean checkout, because the locked limits are compared
+  from the project's usual place only. The release runs above, made there, passed it.
+* The layout step of ``make signoff`` ran the top's flow again from its first stage,
+  because the bank's views had just been written again, and gave the same layout.
+* A first attempt with ``make -j3 signoff`` failed at once: the flow's own Makefile ran
+  two stages of the top at the same time. Its partial top build was deleted before the
+  run above, and the flow is now run without ``-j`` (``tools/README.rst``).
+
+``make handoff`` on the same layouts (the build in ``build/``) wrote every view of both
+levels into ``build/handoff`` in 11 minutes 41 s, the top's layout step included.

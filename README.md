@@ -16,48 +16,56 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 the integration notes in `doc/integration.rst` and the review table in
 `doc/design_review.rst`. Run records are in `runs/`.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. Both levels are routed to GDS at full size at 909 ps,
-with `BANKS` = 8: the bank (89.4 x 91.3 um, 8 register files) and the top (261.1 x
-417.4 um, height over width 1.60, the quota table and eight banks, four R0 and four MY),
-both with no router violation. The RTL is frozen at commit 57f2267.
+Release 1.0 is the commit that adds this note. Its design files are those of commit
+89157f4, and the commits after that one add records and documents only. It is built from: RTL frozen at commit 57f2267, the
+bank's layout as of commit f225384 and the top's as of commit ef0cc7d. A clean
+checkout rebuilds both layouts byte for byte (same DEF at both levels) at the flow's
+eight threads. The hand-off views (`make handoff`) are listed in the integration notes,
+section Hand-off, and excerpts of the hand-off reports are in `runs/handoff.rst`.
 
-The top's layout is that of commit 8f5c4e8 and the bank's that of commit f225384. The
-bank's last whole sign-off run passed every check but the bank mutant score, which stays
-pending (`runs/otr_bank_outline.rst`). The top's last whole run, recorded in
-`runs/signoff.csv`, passed every check, the constraint audit, DRC, LVS, slack in both
-modes and corners, the CPU wires' slew and the outline goals included, except the static
-IR drop and the levels check, which follows the bank's open mutant score
-(`runs/otr_top_closure.rst`). Flat timing across both levels on these layouts passes slack
-and the bank port budgets in all eight placements, in both modes at SS and FF
-(`runs/handoff.rst`). The project's own checks pass.
+**Release 1.0 is not signed off.** Every check of the sign-off command passes at both
+levels except two, which stay in `signoff/pending`:
 
-What is open, each with its figure in `signoff/pending`:
+- The bank's mutant score: the top's testbench, where the bank stands, catches 25 of 30
+  bank mutants (83.3%, against 85%). None of the five survivors changes what the ports
+  show, and three attempts at better tests are recorded (`tb/README.rst`,
+  `runs/otr_bank_signoff.rst`).
+- The top's levels check, which follows the bank's verdict and fails while the bank's
+  is open.
 
-- The top's static IR drop: 2.33% VDD and 2.31% VSS at the strips' east ends, against
-  the top's 2% share (bank's own drop 0.44% and 0.58% of its 1.0%).
-- The bank mutant score, 25 of 30 (83.3%, against 85%); none of the survivors changes
-  what the ports show.
-- `make signoff` from a clean checkout was not run after these layouts; its parts, the
-  two whole runs and the project's checks, were run on them one by one.
+The release runs (`signoff run --release`) at both levels end in SIGNOFF FAIL on exactly
+these items. `make signoff` on a clean checkout of commit 89157f4 ends in SIGNOFF OPEN at
+both levels on the same items, with exit 0 and every project check passing, flat timing
+and the drop split included (`runs/release.rst`). Closed since the previous figures: the
+top's static drop (2.33% to 1.88%, `runs/otr_top_ir.rst`).
+
+## Targets and results
+
+Figures from the release runs on the final layouts (commit 89157f4's build), flat timing
+and the project's checks from `make signoff` on a clean checkout of that commit, and the
+bench from the top's release run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps | bank setup +27.8 ps; top +41.4 ps; flat, both levels, met (all est.) | whole sign-off runs, flat timing |
-| hold at FF | >= 0 | bank +13.6 ps; top +5.4 ps (est.) | whole sign-off runs |
-| sustained rate, AR / AW / R / W | >= 0.98 per cycle | 1.000 / 1.000 / 0.999 / 1.000 | `+test=workload` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup: bank +27.8 ps, top +30.6 ps; flat +39.9 ps (est.) | release runs, flat timing |
+| hold at FF | >= 0 | bank +13.6 ps, top +6.2 ps; flat +2.7 ps (est.) | release runs, flat timing |
+| bank port budgets in all eight placements | inside the windows | 0 pins outside, both modes, SS and FF, every bank | `make flat-timing` |
+| sustained rate, AR / AW / R / W | one per cycle | 1.000 / 1.000 / 0.999 / 1.000 | `+test=workload` |
 | request and release latency, any bank | <= 7 cycles | 6 and 6 in every bank | `+test=latency` |
-| bank port budgets in all eight placements | inside the windows | 0 pins outside, both modes, SS and FF | `make flat-timing` |
-| CPU bus slew at SS | <= 320 ps | at most about 180 ps | top's whole run |
-| static IR drop, bank / top share | <= 1.0% / 2.0% | 0.44% / 0.58%; 2.33% / 2.31% (est.), open | whole sign-off runs |
-| outline | <= 110,000 um2, 1.5 to 1.7 | 108,980 um2, 1.60; bank 8,161 um2 | whole sign-off runs |
-| top hold buffers | | 3,259, from 12,335 | `make hold-buffers` |
-| power at TT | | 198.2 mW, 19.1 mW per bank (est.) | top's whole run |
-| mutants caught, bank | 85% | 83.3%, open | bank's whole run |
+| slew at SS (CPU bus included) | <= 320 ps | at most 176.5 ps | top's release run |
+| static IR drop, bank / top / sum | 1.0% / 2.0% / 3% | VDD 0.44% / 1.88% / 2.32%, VSS 0.58% / 1.85% / 2.43% (est.) | release runs, `check_ir_split.py` |
+| SLVT share | <= 25% | 0% at both levels | `check_slvt.py` |
+| outline, top | <= 110,000 um2, 1.5 to 1.7 | 261.1 x 417.4 um, 108,984 um2, 1.60 | top's release run |
+| outline, bank | <= 8,300 um2 | 89.4 x 91.3 um, 8,161 um2 | bank's release run |
+| cells | about 275,000 as placed | 253,172 placed (79,900 in the top, 21,659 in each bank), without fillers, taps and decaps; 200,803 synthesized | `check_slvt.py`, top's release run |
+| power at TT, workload | | 198.5 mW, 19.1 mW per bank (est.) | top's release run |
+| top hold buffers | | 3,507 (from 12,335 on the earlier outline) | `make hold-buffers` |
+| mutants caught, bank / top | 85% | 83.3%, open / 90.0% | release runs |
 
-Figures marked (est.) rest on the abstract SRAM models, whose timing view is typical
-only, and are estimates.
+Figures marked (est.) rest on the register files' typical-only timing view or on the
+specification's power estimates for them, and are estimates.
 
 ## Building and testing
 
@@ -70,15 +78,15 @@ the mutant check at the top, takes both levels through routing to GDS (the bank 
 since the top places its views), runs the early sign-off on each placed level, the
 floorplan rules, the routed-flow check against the pending list, the equivalence of each
 routed netlist with its RTL, and the project's own checks (four-state run, scan shift,
-SLVT share, latency per bank). A clean run with an empty HOME took 52 minutes on this
-15-core machine at commit 35edad3, beside a sign-off run. Other targets:
+SLVT share, latency per bank). A clean run with an empty HOME took 42 minutes on this
+15-core machine at commit 19ddfa9 (CI). Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (needs the `rumur` package) |
 | `make otr_bank`, `make otr_top` | synthesis and layout of one level |
 | `make early` | `signoff run --early` on each placed level |
-| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, and the project's checks (outside CI) |
+| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI, 2 h 49 min on a clean checkout after 26 min of `make layout`) |
 | `make flat-timing` | flat timing of both levels and the bank port budgets in every placement (outside CI, about 25 minutes) |
 | `make handoff` | for both levels GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF and the SDC of each mode, and the CPU bus pin order, in `build/handoff` |
 | `make pictures`, `make hold-buffers` | unit-coloured pictures of the routed levels; the top's hold buffers by class |
