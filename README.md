@@ -19,8 +19,9 @@ the integration notes in `doc/integration.rst` and the review table in
 ## Release 1.0
 
 Release 1.0 is the commit that adds this note. Its design files are those of commit
-89157f4, and the commits after that one add records and documents only. It is built from: RTL frozen at commit 57f2267, the
-bank's layout as of commit f225384 and the top's as of commit ef0cc7d. A clean
+89157f4, and the commits after that one add records and documents only. Its RTL is
+frozen at commit 57f2267, the bank's layout is that of commit f225384 and the top's that
+of commit ef0cc7d. A clean
 checkout rebuilds both layouts byte for byte (same DEF at both levels) at the flow's
 eight threads. The hand-off views (`make handoff`) are listed in the integration notes,
 section Hand-off, and excerpts of the hand-off reports are in `runs/handoff.rst`.
