@@ -441,6 +441,189 @@ either OKAY with the written or the reset limit, or PSLVERR with the reset limit
 and no change to any other register. An APB transfer that meets an APB reset gets
 no response, since the APB master is reset too.
 
+Bank ports
+----------
+
+The bank is tested at its own ports as well as where it stands in the top, so its
+port behaviour is given here cycle by cycle. Every pin is on ``clk``, ``rst_n``
+included, which the top drives from a register, so the bank's reset is synchronous.
+Cycle *k* is the clock period after edge *k*. An input is driven by a register of
+the top and holds its value through a cycle, and an output is a register of the
+bank, except ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 6 14 28
+
+   * - group
+     - pins
+     - dir
+     - after a reset edge
+     - while not valid
+   * - requests
+     - ``ar_req_valid``, ``ar_req_id[10:0]``, ``ar_req_len``, ``ar_req_final``,
+       ``aw_req_valid``, ``aw_req_id[10:0]``
+     - in
+     - ignored
+     - payload ignored
+   * - tags
+     - ``ar_tag_valid``, ``ar_tag[5:0]``, ``aw_tag_valid``, ``aw_tag[5:0]``
+     - out
+     - 0
+     - tag 0
+   * - request credits
+     - ``ar_credit``, ``aw_credit``
+     - out
+     - 0
+     - one-cycle pulses
+   * - returns
+     - ``r_ret_valid``, ``r_ret_tag[5:0]``, ``r_ret_data[255:0]``,
+       ``r_ret_resp[1:0]``, ``b_ret_valid``, ``b_ret_tag[5:0]``, ``b_ret_resp[1:0]``
+     - in
+     - ignored
+     - payload ignored
+   * - read responses
+     - ``r_rsp_valid``, ``r_rsp_id[10:0]``, ``r_rsp_resp[1:0]``, ``r_rsp_last``
+     - out
+     - 0
+     - payload holds
+   * - read data
+     - ``r_rsp_data[255:0]``
+     - out
+     - not reset
+     - holds
+   * - write responses
+     - ``b_rsp_valid``, ``b_rsp_id[10:0]``, ``b_rsp_resp[1:0]``
+     - out
+     - 0
+     - payload holds
+   * - response credits
+     - ``r_rsp_credit``, ``b_rsp_credit``
+     - in
+     - ignored
+     - one-cycle pulses
+   * - status
+     - ``stray_r``, ``stray_b``, ``ready``
+     - out
+     - 0
+     - one-cycle pulses; ``ready`` as below
+   * - scan
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - not reset
+     - inputs 0 in functional mode
+
+``scan_out`` is tied to 0 in the RTL and carries the last flop of each chain once
+the chains are stitched, so its value in functional mode is not specified.
+
+Reset and sweep
+~~~~~~~~~~~~~~~
+
+* ``rst_n`` is sampled at each edge. From the first edge at which it is low, every
+  output but ``r_rsp_data`` and ``scan_out`` has the value in the table and keeps
+  it while ``rst_n`` stays low. In the cycle in which ``rst_n`` falls the outputs
+  still show what the previous edge gave them, such as the stray pulse of a return
+  two cycles earlier.
+* One edge with ``rst_n`` low resets every register that needs it, so the bank's
+  minimum reset length is one cycle. The top gives it at least the 8 cycles of its
+  own port (section Minimum lengths).
+* A reset discards every open tag. A return in the cycle in which ``rst_n`` falls,
+  or in the cycle before, gives no stray pulse, and a return for a discarded tag
+  after the sweep is stray.
+* After the last edge with ``rst_n`` low the bank writes 0 to every row of its tail
+  and tag tables, one row a cycle. ``ready`` is 1 from the 128th edge at which
+  ``rst_n`` is high until the next reset, that is 128 cycles after ``rst_n`` rises.
+* While ``ready`` is 0, requests and returns at the pins are ignored: they take no
+  tag, give no stray pulse and change nothing. A response credit pulse in a cycle
+  in which ``rst_n`` is low is ignored, and the bank holds four response credits
+  of each kind after every reset, because the top's response buffers are reset at
+  the same edges.
+* ``r_rsp_data`` is not reset. It changes only at an edge after which
+  ``r_rsp_valid`` is 1, or at the first edge of a reset, where it may take the data
+  of a beat that was one cycle from the output.
+
+Requests and tags
+~~~~~~~~~~~~~~~~~
+
+* A request at the pins in cycle *c* with ``ready`` at 1 takes a tag of its kind,
+  shown in cycle *c* + 2 on the tag output (``ar_tag_valid`` at 1 with ``ar_tag``)
+  for one cycle. The tag output is 0 in every other cycle, because the top merges
+  the banks' tags with an OR.
+* A tag is open from the cycle in which it is shown up to the cycle before its
+  credit pulse. The request of cycle *c* takes the lowest-numbered tag that is not
+  open in cycle *c* and not taken by the request of cycle *c* - 1. A tag whose
+  credit pulse is in cycle *e* can therefore be taken again by the request of
+  cycle *e*, and the first request after a reset takes tag 0.
+* The top sends a request only with a credit. It holds 64 of each kind after a
+  reset, spends one per request and gets one back with each credit pulse, so a
+  request never finds every tag open. Such a request is outside this
+  specification.
+* Requests of one slot (ID[10:3]) form one chain in the order of their cycles,
+  back-to-back requests included. ID[2:0] is returned with the responses but does
+  not separate chains. At 8 banks a slot holds one ID.
+* ``ar_req_len`` is 0 for a piece of one beat and 1 for two beats, and
+  ``ar_req_final`` marks the last piece of an upstream read.
+* ``ar_credit`` (``aw_credit``) is 1 for one cycle for each tag freed, in the
+  cycle in which the tag's last response is on the output: beat 1 of a two-beat
+  piece, beat 0 of a one-beat piece, or the B.
+
+Returns
+~~~~~~~
+
+* A return at the pins in cycle *r* is accepted when ``ready`` is 1 in cycle *r*
+  and its tag, in cycle *r* + 1, is open and still owes it: a read tag whose beats
+  have not all arrived, or a write tag whose B has not arrived. The beats of one tag
+  arrive in beat order.
+* Every other return in a cycle with ``ready`` at 1 is stray. It is dropped and
+  changes no tag, and ``stray_r`` (``stray_b``) is 1 for one cycle in cycle *r* + 2.
+  That covers a tag that is not open in cycle *r* + 1 (not given since the reset,
+  or with its credit pulse in cycle *r* + 1 or earlier), a beat beyond the length of
+  its piece and a second B.
+
+Responses
+~~~~~~~~~
+
+* A response is on the output for one cycle (``r_rsp_valid`` or ``b_rsp_valid``
+  at 1), at most one of each kind a cycle. ``r_rsp_id`` and ``b_rsp_id`` give the
+  request's ID, ``r_rsp_data``, ``r_rsp_resp`` and ``b_rsp_resp`` the returned
+  values, and ``r_rsp_last`` is 1 on the last beat of a piece whose final flag was
+  set.
+* Responses of one chain leave in request order, and the beats of one tag in
+  beat order. The order between chains is free: waiting responses are picked round
+  robin by tag number, and one that may leave on arrival takes turns with them.
+* The turn of a response is the cycle in which the response before it in its
+  chain is on the output, for the first beat of a tag or a B. A tag that opens its
+  chain has its turn when it is shown on the tag output. The turn of beat 1 is the
+  cycle before beat 0 is on the output.
+* A response that arrives at the pins in cycle *r* leaves no earlier than cycle
+  *r* + 3, and, if it arrived before its turn *t* (*r* + 1 < *t*), no earlier than
+  *t* + 3. It leaves at exactly that cycle when no other response of its kind is
+  waiting and a response credit allows it.
+* The top pulses ``r_rsp_credit`` once for each R beat that it took, when the
+  beat leaves its buffer, and ``b_rsp_credit`` likewise for B. The R beats sent in
+  cycles up to *x* since the reset number at most four plus the ``r_rsp_credit``
+  pulses in cycles up to *x* - 3, and the same holds for B.
+* The bank keeps sending while responses wait. In a cycle *x* in which the
+  credits allow a response of a kind and a response of that kind waits whose
+  earliest cycle by the rule above is *x* - 2 or before, a response of that kind is
+  on the output.
+
+Uncontended, a request at the pins in cycle *c* shows its tag in cycle *c* + 2 and
+a return at its turn leaves 3 cycles after it is at the pins. These are the bank's
+edges 2 to 4 of the pipeline table.
+
+Where the top relies on the bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The tag output is 0 while not valid, for the OR of the tag taps.
+* ``stray_r`` and ``stray_b`` are 0 from the first edge of a reset, when the tag tap
+  and the stray counters are reset too.
+* Four response credits after a reset, matching the top's empty buffers.
+* ``ready`` rises only after the sweep, and the top's ``core_ready`` waits for it.
+
+The RTL of the bank was read against this section and no case was found in which
+it gives the top something other than what the top needs.
+
 Memories
 --------
 
