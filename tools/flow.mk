@@ -138,7 +138,7 @@ STAMP_COMMAND := python3 $(ROOT)/scripts/stage_stamps.py --results $(RESULTS) --
   $(foreach hook,$(PNR_HOOKS_$(LEVEL)),--setting $(hook)) \
   --folder $(ROOT)/flow/$(LEVEL) --folder $(ROOT)/flow/common --folder $(ROOT)/tools/hooks
 
-ifneq ($(filter-out clean synth synth-run signoff-libs stamps-adopt,$(or $(MAKECMDGOALS),layout)),)
+ifneq ($(filter-out clean synth synth-run abstract-run signoff-libs stamps-adopt,$(or $(MAKECMDGOALS),layout)),)
 STAMP_OUTPUT := $(shell $(STAMP_COMMAND) || echo "stage_stamps: FAILED")
 ifneq ($(findstring FAILED,$(STAMP_OUTPUT))$(findstring cannot run,$(STAMP_OUTPUT)),)
 $(error $(STAMP_OUTPUT))
@@ -243,12 +243,50 @@ VIEW_STAGE ?= 3_place
 VIEW_DIR := $(BUILD)/views
 VIEWS := slow:SS typical:TT fast:FF
 
+VIEW_NAMES := $(foreach view,$(VIEWS),$(word 2,$(subst :, ,$(view))))
+VIEW_FILES := $(VIEW_DIR)/$(DESIGN_NAME).lef $(foreach name,$(VIEW_NAMES),$(VIEW_DIR)/$(DESIGN_NAME)_$(name).lib)
+VIEW_STAMP := $(BUILD)/views.stamp
+
 .PHONY: abstract
-abstract: $(RESULTS)/$(VIEW_STAGE).odb $(ROOT)/flow/common/write_views.tcl
+abstract: $(VIEW_STAMP)
+
+# Redone only when the stage's files, the script, the corner libraries or the
+# settings changed in content, since the level above reads the views by date.
+# Only the flow reads the platform's settings, so the corner lists here hold the
+# block libraries alone, and the kit's libraries are stamped by name.
+VIEW_LIBS := $(sort $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+VIEW_INPUTS := $(RESULTS)/$(VIEW_STAGE).odb $(ROOT)/flow/common/write_views.tcl $(VIEW_LIBS)
+VIEW_STAGE_FILES := $(RESULTS)/$(VIEW_STAGE).sdc $(if $(filter 6_final,$(VIEW_STAGE)),$(RESULTS)/6_final.spef)
+VIEW_SETTINGS := $(DESIGN_NAME) $(VIEW_STAGE) $(VIEWS) $(VIEW_LIBS) \
+  $(foreach name,$(VIEW_NAMES),$(subst _SS_,_$(name)_,$(SLOW_CELL_LIBS)))
+
+# The views are prerequisites too. A missing one has an empty rule, so that the
+# stamp is checked again, and a new stamp is dated after the views it covers.
+$(VIEW_STAMP): $(VIEW_INPUTS) $(LEVEL_CONFIG) $(ROOT)/tools/flow.mk $(VIEW_FILES)
+	@{ cat $(VIEW_INPUTS) $(VIEW_STAGE_FILES); echo "$(VIEW_SETTINGS)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if $(foreach file,$(VIEW_FILES),test -f $(file) && ) cmp -s $@.new $@; then \
+	  echo "View inputs unchanged in content: $(VIEW_DIR) kept"; touch $@; rm $@.new; exit 0; fi; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) abstract-run && \
+	mv $@.new $@ && touch $@
+
+$(VIEW_FILES):
+
+# The sessions write into a folder of their own first. A view equal in content
+# to the one in place is not moved, so that its date starts no stage above.
+VIEW_NEW_DIR := $(BUILD)/views.new
+
+.PHONY: abstract-run
+abstract-run:
+	rm -rf $(VIEW_NEW_DIR)
 	$(foreach view,$(VIEWS),$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(word 2,$(subst :, ,$(view))) CORNERS=$(word 1,$(subst :, ,$(view))) \
-	  VIEW_NAME=$(word 2,$(subst :, ,$(view))) VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) \
+	  VIEW_NAME=$(word 2,$(subst :, ,$(view))) VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_NEW_DIR) \
 	  VIEW_LEF=$(if $(filter slow:%,$(view)),1,0) && ) true
+	mkdir -p $(VIEW_DIR)
+	@for file in $(notdir $(VIEW_FILES)); do \
+	  if cmp -s $(VIEW_NEW_DIR)/$$file $(VIEW_DIR)/$$file; then echo "$$file unchanged in content: kept"; \
+	  else mv $(VIEW_NEW_DIR)/$$file $(VIEW_DIR)/$$file && echo "$$file written" || exit 1; fi; done
+	rm -rf $(VIEW_NEW_DIR)
 
 # The constraints of each mode as the timer reads them on the final database,
 # written flat for the level above.
@@ -266,4 +304,4 @@ early: $(PLACED_DEF)
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/orfs $(SYNTH_NETLIST) $(SYNTH_REPORTS) $(PLACED_DEF) $(BUILD)/placed.png $(VIEW_DIR) \
-	  $(addprefix $(BUILD)/final.,$(FINAL_FILES) png) $(SIGNOFF_LIB_DIR)
+	  $(VIEW_STAMP) $(addprefix $(BUILD)/final.,$(FINAL_FILES) png) $(SIGNOFF_LIB_DIR)
