@@ -200,9 +200,13 @@ $(SIGNOFF_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib $(ROOT)/flow/common/liberty_without_p
 FINAL_FILES := odb def gds v spef
 
 .PHONY: finish
+# The flow's GDS merge depends on its phony KLayout check, so that check is marked old
+# here: the merge then runs only when the routed level changed. A final file equal in
+# content to the one in place keeps its date, so that nothing downstream runs again.
 finish: $(RESULTS)/1_2_yosys.v $(SIGNOFF_LIBS)
-	$(ORFS) finish
-	$(foreach ext,$(FINAL_FILES),cp $(RESULTS)/6_final.$(ext) $(BUILD)/final.$(ext) && ) true
+	$(ORFS) finish -o check-klayout
+	$(foreach ext,$(FINAL_FILES),(cmp -s $(RESULTS)/6_final.$(ext) $(BUILD)/final.$(ext) || \
+	  cp $(RESULTS)/6_final.$(ext) $(BUILD)/final.$(ext)) && ) true
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) $(BUILD)/final.png
 
 $(RESULTS)/6_final.odb: $(RESULTS)/1_2_yosys.v
