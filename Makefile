@@ -19,16 +19,17 @@ include scripts/hold_buffers.mk
 test: function layout early floorplan-check flow-check equivalence checks
 
 # FUNCTION
-# Coverage runs from the RTL freeze on.
+# Each level has its own bench: the bank's at its own ports, the top's with all eight
+# banks where they stand. Coverage runs from the RTL freeze on.
 function:
-	$(SIGNOFF) run signoff/otr_bank.toml --only lock,design,bench,coverage --out build/signoff/otr_bank.function
+	$(SIGNOFF) run signoff/otr_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/otr_bank.function
 	$(SIGNOFF) run signoff/otr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/otr_top.function
 
 bench:
-	$(SIGNOFF) run signoff/otr_top.toml --only bench --out build/signoff/otr_top.bench
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only bench --out build/signoff/$(level).bench && ) true
 
 mutants:
-	$(SIGNOFF) run signoff/otr_top.toml --only mutants --out build/signoff/otr_top.mutants
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only mutants --out build/signoff/$(level).mutants && ) true
 
 # ORDERING MODELS
 # Run outside CI: they need the Murphi model checker from the distribution.
@@ -94,10 +95,13 @@ handoff: layout
 # Every level from a clean build to GDS, the whole sign-off run at the bank and then at
 # the top, one at a time, and the project's own checks. Run outside CI.
 # A failing step does not stop the later ones; the target fails if any did.
+# SIGNOFF_FLAGS=--release applies the release bars to both whole runs.
+SIGNOFF_FLAGS ?=
+
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run signoff/otr_bank.toml || status=1; \
-	$(SIGNOFF) run signoff/otr_top.toml || status=1; \
+	$(SIGNOFF) run signoff/otr_bank.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/otr_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk check-ir-split || status=1; \
 	$(MAKE) --no-print-directory -k floorplan-check flow-check equivalence checks flat-timing || status=1; \
 	exit $$status

@@ -26,55 +26,26 @@
     "sync": true
   },
   "bench": {
-    "top": "otr_tb",
+    "top": "otr_bank_tb",
     "files": [
-      "rtl/otr_apb_block.sv",
-      "rtl/otr_burst_gate.sv",
-      "rtl/otr_cpu_stage.sv",
-      "rtl/otr_credit_counter.sv",
-      "rtl/otr_data_fifo.sv",
-      "rtl/otr_front_end.sv",
-      "rtl/otr_headroom_counter.sv",
-      "rtl/otr_merge.sv",
-      "rtl/otr_merge_queue.sv",
-      "rtl/otr_quota.sv",
-      "rtl/otr_request_tap.sv",
-      "rtl/otr_reset_sync.sv",
-      "rtl/otr_response_arbiter.sv",
-      "rtl/otr_response_buffer.sv",
-      "rtl/otr_response_merge.sv",
-      "rtl/otr_response_path.sv",
-      "rtl/otr_response_tap.sv",
-      "rtl/otr_return_tap.sv",
-      "rtl/otr_skid_buffer.sv",
-      "rtl/otr_sync.sv",
-      "rtl/otr_tag_tap.sv",
-      "rtl/otr_top.sv",
-      "rtl/otr_upstream_port.sv",
-      "tb/otr_tb_pkg.sv",
-      "tb/otr_reference_model.sv",
-      "tb/otr_upstream_master.sv",
-      "tb/otr_memory_model.sv",
-      "tb/otr_apb_master.sv",
-      "tb/otr_tb.sv"
+      "tb/otr_bank_tb_pkg.sv",
+      "tb/otr_bank_tb_model.sv",
+      "tb/otr_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.gen_bank[0].gen_present.u_bank",
     "plusargs": [
       "+test=random +seed=1",
+      "+test=random +seed=10",
       "+test=ordering +seed=2",
-      "+test=quota +seed=3",
-      "+test=apb_reset +seed=4",
-      "+test=core_reset +seed=5",
-      "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=exclusive +seed=7",
-      "+test=spaced +seed=8",
-      "+test=bursts +seed=9",
-      "+test=cpu_bus +seed=10",
-      "+test=workload +seed=11",
-      "+test=latency +seed=12"
+      "+test=full +seed=3",
+      "+test=tags +seed=4",
+      "+test=stray +seed=5",
+      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=latency +seed=7",
+      "+test=credits +seed=8",
+      "+test=workload +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -527,9 +527,9 @@ Reset and sweep
 * One edge with ``rst_n`` low resets every register that needs it, so the bank's
   minimum reset length is one cycle. The top gives it at least the 8 cycles of its
   own port (section Minimum lengths).
-* A reset discards every open tag. A return in the cycle in which ``rst_n`` falls,
-  or in the cycle before, gives no stray pulse, and a return for a discarded tag
-  after the sweep is stray.
+* A reset discards every open tag. A request in the cycle in which ``rst_n`` falls
+  takes no tag, a return in that cycle or in the cycle before gives no stray pulse,
+  and a return for a discarded tag after the sweep is stray.
 * After the last edge with ``rst_n`` low the bank writes 0 to every row of its tail
   and tag tables, one row a cycle. ``ready`` is 1 from the 128th edge at which
   ``rst_n`` is high until the next reset, that is 128 cycles after ``rst_n`` rises.
@@ -590,15 +590,19 @@ Responses
   set.
 * Responses of one chain leave in request order, and the beats of one tag in
   beat order. The order between chains is free: waiting responses are picked round
-  robin by tag number, and one that may leave on arrival takes turns with them.
+  robin by tag number, and one that may leave on arrival takes turns with them. A
+  waiting response that meets a stream of such arrivals therefore lets at most one
+  of them go first. It leaves at most one cycle after its earliest cycle below when,
+  apart from such arrivals, it is the only response of its kind waiting and the
+  credits allow.
 * The turn of a response is the cycle in which the response before it in its
   chain is on the output, for the first beat of a tag or a B. A tag that opens its
   chain has its turn when it is shown on the tag output. The turn of beat 1 is the
   cycle before beat 0 is on the output.
 * A response that arrives at the pins in cycle *r* leaves no earlier than cycle
   *r* + 3, and, if it arrived before its turn *t* (*r* + 1 < *t*), no earlier than
-  *t* + 3. It leaves at exactly that cycle when no other response of its kind is
-  waiting and a response credit allows it.
+  *t* + 3. It leaves at exactly that cycle when no other response of its kind whose
+  earliest cycle has come is waiting and a response credit allows it.
 * The top pulses ``r_rsp_credit`` once for each R beat that it took, when the
   beat leaves its buffer, and ``b_rsp_credit`` likewise for B. The R beats sent in
   cycles up to *x* since the reset number at most four plus the ``r_rsp_credit``

@@ -1,10 +1,14 @@
 name,figure,value
-otr_bank,bench_ar_per_cycle,1
-otr_bank,bench_aw_per_cycle,1
-otr_bank,bench_read_beats_per_cycle,0.999
-otr_bank,bench_release_latency_max_cycles,6
-otr_bank,bench_request_latency_max_cycles,6
-otr_bank,bench_write_beats_per_cycle,1
+otr_bank,bench_ar_per_cycle,0.125
+otr_bank,bench_aw_per_cycle,0.1249
+otr_bank,bench_contention_wait_max_cycles,54
+otr_bank,bench_cycles,8955
+otr_bank,bench_read_beats_per_cycle,0.1251
+otr_bank,bench_release_latency_max_cycles,3
+otr_bank,bench_request_latency_max_cycles,2
+otr_bank,bench_workload_window_end_ns,7758.8
+otr_bank,bench_workload_window_start_ns,486.8
+otr_bank,bench_write_responses_per_cycle,0.125
 otr_bank,cell_area_um2,3051.26
 otr_bank,core_area_um2,7966.86
 otr_bank,die_area_um2,8160.83
