@@ -1380,6 +1380,12 @@ forwarded fields at ``m_axi`` and the limits.
 The workload passes when each rate figure is at least 0.98 over its measuring
 window, and the latency run when both maxima are at most 7 cycles.
 
+The bank also has a bench of its own, ``otr_bank_tb``, written from section Bank
+ports. It judges the bank at sign-off (coverage, gate-level runs, mutants and the
+bank's power) and checks every bank output in every cycle. Its workload run sends the
+bank 0.125 requests of each kind per cycle, the share of one bank in the top's
+workload. Its runs are listed in the *Bank testbench* notes beside it.
+
 The ordering protocol is model-checked in Murphi before the tag-chain RTL is
 written, at the smallest size at which requests collide (a few IDs, two of them
 in sibling slots of one bank, and a few tags). The message model covers AR, tag,
