@@ -112,3 +112,75 @@ when sign-off still read the register files' Liberty with its clock energy; a pa
 (``--only power --record``) renewed it to 19.1 mW, so the bank's next whole run ends OPEN on
 the mutant score alone. The deck, LVS, the constraint audit and every timing check passed.
 
+
+The bank's own bench (commit b59d1aa)
+-------------------------------------
+
+Three attempts through the top's ports had left the bank's mutant score at 25 of 30,
+because the top's taps, arbiter and merge hide what the bank's outputs do in many
+cycles. The bank now has a bench of its own at its ports, written from the
+specification's section Bank ports, which checks every output in every cycle, and
+``designs/otr_bank.json`` names it. The top keeps its own bench, which still tests all
+eight banks where they stand. Same draw (the design and the draw are unchanged)::
+
+    signoff run signoff/otr_bank.toml --only bench,mutants -j 8
+    PASS  bench        13 of 13 items passed, 65 s
+    PASS  mutants      26 of 30 caught (86.7 %, at least 85), 19 of 20 in control logic
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 16 32
+
+   * - mutant
+     - change
+     - top's bench
+     - bank's own bench
+   * - 2
+     - the write pick's turn flag held in reset, so that arrivals always go first
+     - caught
+     - caught (``full``), by the rule that a waiting response lets at most one
+       arrival go first; the first version of the bench, without that check, missed it
+   * - 4
+     - reset value of the held-B pick's last grant (63 to 55)
+     - survived
+     - survived: it changes only the order between chains, which is free
+   * - 5
+     - a data macro's write clock inverted
+     - survived
+     - survived: the write inputs come from bank flops and hold for the whole cycle
+   * - 6
+     - the return data gate's scan enable inverted
+     - survived
+     - survived: the register then loads in every cycle, and its data is used only
+       with a valid return
+   * - 20
+     - write tag 49's released flag, stuck at 0 where the flag holds its value
+     - survived
+     - survived: redundant, see below
+   * - 30
+     - reset of the stray-B flag lost
+     - survived
+     - caught (``stray``): a stray B in the return register when ``rst_n`` falls gives
+       ``stray_b`` one pulse after the first reset edge, where every output must be 0
+   * - 102
+     - the read pick always lets an arrival go first (control draw)
+     - caught
+     - caught (``full``), by the same rule as mutant 2
+
+Mutant 20 was first read as the set term of the flag, which a stimulus gap would leave
+uncaught (tags 0 to 49 open and tag 49's B returned with nothing else held). The bench
+has that case for every tag number of both kinds (``tags``), and the mutant still
+survived. The mutated netlist of the draw shows why. The flag's next value is
+``released_old[49] & ~mutant | set``, so the mutant removes the hold term and keeps the set
+term. The flag is then 1 only in the cycle after tag 49's grant, and it is read only
+together with the tag's head flag, which the B's release clears on the next edge. No
+input sequence shows the difference, and the sign-off command's proof of that did not
+end within its time. In control logic the return tag register loading in every cycle
+survives for the reason given for mutant 6.
+
+Coverage with the bank's bench is 100% of lines (317) and branches (171). The gate-level
+runs pass on the synthesis and final netlists from three random starts and from all ones
+(20 items). The workload run sends 0.125 requests of each kind per cycle, the share of
+one bank in the top's workload, and the bank's power on it is 19.47 mW at TT (19.09 mW
+measured on the top's workload before), with a static drop of 0.58% (share 1.0%), both
+estimates resting on the specification's figures for the register files.

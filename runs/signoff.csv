@@ -16,7 +16,7 @@ otr_bank,excepted_endpoints,0
 otr_bank,exceptions,4
 otr_bank,hold_slack_ns,0.013604
 otr_bank,period_ns,0.909
-otr_bank,power_mw,19.0852
+otr_bank,power_mw,19.4718
 otr_bank,setup_slack_ns,0.027824
 otr_bank,synth_cells,18220
 otr_bank,timed_endpoints,17954
@@ -36,7 +36,7 @@ otr_top,exceptions,16
 otr_top,hold_slack_ns,0.005425
 otr_top,max_delays_ns,0.909
 otr_top,period_ns,0.909
-otr_top,power_mw,198.184
+otr_top,power_mw,198.453
 otr_top,setup_slack_ns,0.041372
 otr_top,synth_cells,55224
 otr_top,timed_endpoints,100372
