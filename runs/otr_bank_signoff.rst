@@ -184,3 +184,17 @@ runs pass on the synthesis and final netlists from three random starts and from 
 one bank in the top's workload, and the bank's power on it is 19.47 mW at TT (19.09 mW
 measured on the top's workload before), with a static drop of 0.58% (share 1.0%), both
 estimates resting on the specification's figures for the register files.
+
+Fifth whole run (clean clone of commit dc89d05, release bars)
+-------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone ran the bank's whole sign-off
+with its own bench in 10 minutes::
+
+    PASS  mutants      2 of 2 items passed, 532 s
+    PASS  ir           2 of 2 items passed, 575 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS otr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +27.8 ps and hold +13.6 ps are those of the earlier runs on the same layout. The
+top's levels check then read this run as PASS (*Releases*, section Release 1.1).

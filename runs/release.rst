@@ -1,5 +1,97 @@
-Release 1.0: release runs and the clean sign-off
-================================================
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is built from commit dc89d05 and is signed off at both levels. Its RTL,
+constraints and layouts are those of release 1.0. What changed is the bank's testbench:
+the bank is now judged by a bench at its own ports (*Bank: whole sign-off of the routed
+bank*, section The bank's own bench), and its power by that bench's workload.
+
+Clean sign-off with the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit 55f7fa3 in a folder of its own, with an empty HOME, was built
+with ``make layout`` in 11 min 37 s. It gave the same final DEF and netlist as the build in
+``build/`` at both levels, byte for byte. The clone was then brought to commit dc89d05,
+which changes only the run record and its notes, and ``make signoff
+SIGNOFF_FLAGS=--release`` ran the whole sign-off at the bank and then at the top under
+the release bars, each into its own folder (``build/signoff/otr_bank`` and
+``build/signoff/otr_top``), then the project's checks. Its layout step ran no stage.
+It took 8,139 s (2 h 16 min) and ended with exit 0::
+
+    SIGNOFF PASS otr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS otr_top: 31 passed; not applicable: frozen, antenna, faults
+    check_ir_split: VDD bank 0.44 % + top 1.88 % = 2.33 % (at most 3.0 %) PASS
+    check_ir_split: VSS bank 0.58 % + top 1.86 % = 2.44 % (at most 3.0 %) PASS
+    flat_timing: slack PASS, worst setup 0.0399 ns, worst hold 0.0027 ns
+    flat_timing: budget PASS, 0 bank pins outside their windows in func slow, func fast, shift slow, shift fast
+
+``lock`` passed at both levels. The bank's run took 10 minutes and the top's 74. Lines of the bank's run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        13 of 13 items passed, 122 s
+    PASS  coverage     3 of 3 items passed, 124 s
+    PASS  slack        36 of 36 items passed, 151 s
+    PASS  gatesim      20 of 20 items passed, 425 s
+    PASS  power        3 of 3 items passed, 495 s
+    PASS  mutants      2 of 2 items passed, 532 s
+    PASS  ir           2 of 2 items passed, 575 s
+    PASS  record       24 of 24 items passed, 0 s
+
+and of the top's::
+
+    PASS  slack        42 of 42 items passed, 802 s
+    PASS  power        4 of 4 items passed, 1258 s
+            note: each otr_bank counts with the 19.47 mW of its own run
+    PASS  ir           2 of 2 items passed, 1730 s
+    PASS  mutants      2 of 2 items passed, 1745 s
+    PASS  drc          3 of 3 items passed, 2637 s
+    PASS  sdc          23 of 23 items passed, 4452 s
+    PASS  levels       1 of 1 items passed, 0 s
+            pass otr_bank: build/signoff/otr_bank/report.json says PASS
+    PASS  record       22 of 22 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - top
+   * - setup slack, ``func`` SS
+     - +27.8 ps
+     - +30.6 ps (est.)
+   * - hold slack, FF
+     - +13.6 ps
+     - +6.2 ps (est.)
+   * - static drop VDD, VSS
+     - 0.44%, 0.58%
+     - 1.88%, 1.86% (est.)
+   * - power at TT on the workload
+     - 19.47 mW (est.)
+     - 201.5 mW (est.)
+   * - lines, branches
+     - 100%, 100%
+     - 99.9%, 98.6%
+   * - mutants, all / control
+     - 86.7% / 95% (26 of 30, 19 of 20)
+     - 90.0% / 85%
+
+The record of both levels was renewed before the run by partial runs with ``--record``
+(the bank's bench and power, the top's power), because the sign-off command refuses
+``--record`` together with ``--release``. Whole runs with ``--record`` were not made for
+this release. The top's power on this run, 201.5 mW, lies 1.6% above the recorded
+198.5 mW, which still counted the banks at their earlier 19.09 mW, within the record's
+tolerance.
+
+``make handoff`` then ran in the same clone in 107 s, with no layout stage, and wrote the
+views of both levels into ``build/handoff``: GDS, netlist, SPEF, LEF, Liberty at SS, TT
+and FF, the constraints of each mode, and the top's CPU bus pin order, which equals the
+committed one.
+
+Release 1.0
+-----------
 
 Release 1.0 is built from commit 89157f4. Its RTL is the one frozen at commit 57f2267.
 The bank's layout is unchanged since commit f225384, and the top's is the one of commit
@@ -8,7 +100,7 @@ off: the bank's mutant score stays under its bar, and the top's levels check fol
 the bank's open verdict. Every other check passes at both levels.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 Both levels were taken through ``signoff run signoff/NAME.toml --release`` on the final
 layouts in ``build/``, one at a time, each with its own ``--out``. A release run applies
@@ -70,7 +162,7 @@ Every other check of the two runs passed, the constraint audit (``clocks``, ``sd
 for the two open items in ``signoff/pending``, and nothing else failed.
 
 Clean sign-off
---------------
+~~~~~~~~~~~~~~
 
 A clean checkout of commit 89157f4 in a folder of its own, with an empty HOME, was built
 and signed off in two steps. ``make layout`` (both levels to GDS from the RTL) took 1,537 s

@@ -16,54 +16,63 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 the integration notes in `doc/integration.rst` and the review table in
 `doc/design_review.rst`. Run records are in `runs/`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that adds this note. Its design files are those of commit
-89157f4, and the commits after that one add records and documents only. Its RTL is
-frozen at commit 57f2267, the bank's layout is that of commit f225384 and the top's that
-of commit ef0cc7d. A clean
-checkout rebuilds both layouts byte for byte (same DEF at both levels) at the flow's
-eight threads. The hand-off views (`make handoff`) are listed in the integration notes,
-section Hand-off, and excerpts of the hand-off reports are in `runs/handoff.rst`.
+**Release 1.1 is signed off at both levels.** `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of commit dc89d05, with an empty HOME, ended in SIGNOFF PASS at `otr_bank` and
+at `otr_top` under the release bars, and every project check passed: the drop split, the
+floorplan rules, the routed-flow check, the equivalence of both routed netlists with their
+RTL, the four-state run, scan shift, SLVT share, latency per bank and flat timing of both
+levels, with every bad case failing as it must. `signoff/pending` is empty. The clone was
+built with `make layout` at commit 55f7fa3 and brought to commit dc89d05, which changes
+only the run record and its notes, before `make signoff`, whose layout step then ran no
+stage. The run and its durations are in `runs/release.rst`, and `make handoff` was run in
+the same clean clone. Release 1.1 is the commit that adds this note, and the commits after
+dc89d05 add records and documents only.
 
-**Release 1.0 is not signed off.** Every check of the sign-off command passes at both
-levels except two, which stay in `signoff/pending`:
+Nothing of the sign-off is open. Not done for this release: whole runs with `--record`
+at either level, since the sign-off command refuses `--record` with `--release`. The
+record was renewed by partial runs before the release runs instead.
 
-- The bank's mutant score: the top's testbench, where the bank stands, catches 25 of 30
-  bank mutants (83.3%, against 85%). None of the five survivors changes what the ports
-  show, and three attempts at better tests are recorded (`tb/README.rst`,
-  `runs/otr_bank_signoff.rst`).
-- The top's levels check, which follows the bank's verdict and fails while the bank's
-  is open.
+The design files are those of commit dc89d05. The RTL is the one frozen at commit 57f2267,
+the bank's layout that of commit f225384 and the top's that of commit ef0cc7d, which the
+clean clone rebuilt byte for byte (same DEF and netlist at both levels). Nothing in the
+RTL, the constraints or the layouts changed since release 1.0. What changed:
 
-The release runs (`signoff run --release`) at both levels end in SIGNOFF FAIL on exactly
-these items. `make signoff` on a clean checkout of commit 89157f4 ends in SIGNOFF OPEN at
-both levels on the same items, with exit 0 and every project check passing, flat timing
-and the drop split included (`runs/release.rst`). Closed since the previous figures: the
-top's static drop (2.33% to 1.88%, `runs/otr_top_ir.rst`).
+- The bank has a testbench of its own at its ports, written from the specification's new
+  section Bank ports, which gives every bank output cycle by cycle. It judges the bank:
+  100% of lines and branches, gate-level runs on both netlists, and 26 of 30 mutants of the
+  same draw (86.7%, bar 85%; 25 of 30 through the top's ports in 1.0) and 19 of 20 in
+  control logic. The four survivors and their reasons are in `runs/otr_bank_signoff.rst`.
+  The top's bench still tests all eight banks where they stand.
+- The bank's power now comes from that bench's workload run, which sends the bank 0.125
+  requests of each kind per cycle, the share of one bank in the top's workload: 19.47 mW
+  (19.09 mW on the top's workload), so the top reads 201.5 mW (198.5 mW in 1.0).
+- `make layout` on a current build runs no stage at either level (9 s): the bank's
+  abstract views and the GDS merge are redone only when their inputs change in content.
 
 ## Targets and results
 
-Figures from the release runs on the final layouts (commit 89157f4's build), flat timing
-and the project's checks from `make signoff` on a clean checkout of that commit, and the
-bench from the top's release run.
+Figures from the release runs of `make signoff` on the clean clone of commit dc89d05, and
+flat timing and the project's checks from the same `make signoff`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup: bank +27.8 ps, top +30.6 ps; flat +39.9 ps (est.) | release runs, flat timing |
 | hold at FF | >= 0 | bank +13.6 ps, top +6.2 ps; flat +2.7 ps (est.) | release runs, flat timing |
-| bank port budgets in all eight placements | inside the windows | 0 pins outside, both modes, SS and FF, every bank | `make flat-timing` |
-| sustained rate, AR / AW / R / W | one per cycle | 1.000 / 1.000 / 0.999 / 1.000 | `+test=workload` |
-| request and release latency, any bank | <= 7 cycles | 6 and 6 in every bank | `+test=latency` |
+| bank port budgets in all eight placements | inside the windows | 0 pins outside, both modes, SS and FF, every bank | flat timing |
+| sustained rate, AR / AW / R / W | one per cycle | 1.000 / 1.000 / 0.999 / 1.000 | top's `+test=workload` |
+| request and release latency, any bank | <= 7 cycles | 6 and 6 in every bank; 2 and 3 at the bank's own ports | top's and bank's `+test=latency` |
 | slew at SS (CPU bus included) | <= 320 ps | at most 176.5 ps | top's release run |
-| static IR drop, bank / top / sum | 1.0% / 2.0% / 3% | VDD 0.44% / 1.88% / 2.32%, VSS 0.58% / 1.85% / 2.43% (est.) | release runs, `check_ir_split.py` |
+| static IR drop, bank / top / sum | 1.0% / 2.0% / 3% | VDD 0.44% / 1.88% / 2.33%, VSS 0.58% / 1.86% / 2.44% (est.) | release runs, `check_ir_split.py` |
 | SLVT share | <= 25% | 0% at both levels | `check_slvt.py` |
 | outline, top | <= 110,000 um2, 1.5 to 1.7 | 261.1 x 417.4 um, 108,984 um2, 1.60 | top's release run |
 | outline, bank | <= 8,300 um2 | 89.4 x 91.3 um, 8,161 um2 | bank's release run |
 | cells | about 275,000 as placed | 253,172 placed (79,900 in the top, 21,659 in each bank), without fillers, taps and decaps; 200,803 synthesized | `check_slvt.py`, top's release run |
-| power at TT, workload | | 198.5 mW, 19.1 mW per bank (est.) | top's release run |
+| power at TT, workload | | top 201.5 mW with each bank at 19.47 mW on its own workload (est.) | release runs |
 | top hold buffers | | 3,507 (from 12,335 on the earlier outline) | `make hold-buffers` |
-| mutants caught, bank / top | 85% | 83.3%, open / 90.0% | release runs |
+| line and branch coverage, bank / top | 90% | 100% and 100% / 99.9% and 98.6% | release runs |
+| mutants caught, bank / top | 85% | 86.7% (own bench) / 90.0% | release runs |
 
 Figures marked (est.) rest on the register files' typical-only timing view or on the
 specification's power estimates for them, and are estimates.
@@ -74,8 +83,8 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off command's lock, design, bench and coverage checks at both levels and
-the mutant check at the top, takes both levels through routing to GDS (the bank first,
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at both
+levels, takes both levels through routing to GDS (the bank first,
 since the top places its views), runs the early sign-off on each placed level, the
 floorplan rules, the routed-flow check against the pending list, the equivalence of each
 routed netlist with its RTL, and the project's own checks (four-state run, scan shift,
@@ -87,7 +96,7 @@ SLVT share, latency per bank). A clean run with an empty HOME took 42 minutes on
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (needs the `rumur` package) |
 | `make otr_bank`, `make otr_top` | synthesis and layout of one level |
 | `make early` | `signoff run --early` on each placed level |
-| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI, 2 h 49 min on a clean checkout after 26 min of `make layout`) |
+| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI, 2 h 16 min on a clean checkout after 12 min of `make layout`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing` | flat timing of both levels and the bank port budgets in every placement (outside CI, about 25 minutes) |
 | `make handoff` | for both levels GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF and the SDC of each mode, and the CPU bus pin order, in `build/handoff` |
 | `make pictures`, `make hold-buffers` | unit-coloured pictures of the routed levels; the top's hold buffers by class |
@@ -109,7 +118,7 @@ rebuilds from the committed files.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the two register-file macros |
-| `tb/` | the top-level testbench and its transaction model |
+| `tb/` | the top-level testbench and its transaction model, and the bank's own testbench |
 | `model/` | Murphi models |
 | `constraints/` | SDC per level, modes `func` and `shift` |
 | `flow/` | floorplan, pin, power-grid, scan and clock scripts per level |
