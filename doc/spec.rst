@@ -1386,6 +1386,11 @@ bank's power) and checks every bank output in every cycle. Its workload run send
 bank 0.125 requests of each kind per cycle, the share of one bank in the top's
 workload. Its runs are listed in the *Bank testbench* notes beside it.
 
+The bank's RTL carries assertions on the tag chains, the credit counters, the read
+buffer and the write responses. They are checked in every cycle after the first
+reset cycle, the bank's minimum reset, so they stay on through the bank bench's
+one-cycle resets. None has fired in either bench.
+
 The ordering protocol is model-checked in Murphi before the tag-chain RTL is
 written, at the smallest size at which requests collide (a few IDs, two of them
 in sibling slots of one bank, and a few tags). The message model covers AR, tag,

@@ -308,21 +308,17 @@ module otr_bank_read_buffer (
   end
 
   // CHECKS
-  // Checks start after a reset of four cycles, since flops may power up at random.
-  logic [2:0] reset_cycles;
+  // Flops may power up at random, so checks start after the first reset cycle, the bank's minimum reset.
+  logic checks_armed;
 
   initial begin
-    reset_cycles = '0;
+    checks_armed = 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (reset_cycles < 3'd4) begin
-        reset_cycles <= reset_cycles + 3'd1;
-      end
-    end else if (reset_cycles < 3'd4) begin
-      reset_cycles <= '0;
-    end else begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!(store && grant_held) || {return_tag, return_beat} != {candidate_tag, candidate_beat});
       assert (!candidate_valid || held_ready[candidate_tag]);
       assert (!allocate_valid || !(accept && return_tag == allocate_tag));

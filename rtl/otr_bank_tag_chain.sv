@@ -273,21 +273,17 @@ module otr_bank_tag_chain #(
   end
 
   // CHECKS
-  // Checks start after a reset of four cycles, since flops may power up at random.
-  logic [2:0] reset_cycles;
+  // Flops may power up at random, so checks start after the first reset cycle, the bank's minimum reset.
+  logic checks_armed;
 
   initial begin
-    reset_cycles = '0;
+    checks_armed = 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (reset_cycles < 3'd4) begin
-        reset_cycles <= reset_cycles + 3'd1;
-      end
-    end else if (reset_cycles < 3'd4) begin
-      reset_cycles <= '0;
-    end else begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!request_valid || !live[free_tag]);
       assert (!release_valid || live[release_tag]);
     end
