@@ -502,11 +502,11 @@ def trace_chains(design, masters, settings, level, report):
 
 # MAIN
 def platform_lefs():
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        raise CannotRun("FLOW_HOME is not set")
+    flow_home = os.environ.get("FLOW_HOME") or "/opt/orfs/flow"
     lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
+    if not lefs:
+        raise CannotRun(f"no cell LEF in {lef_dir}")
     lefs += [os.path.join(lef_dir, "fakeregfile_64x64.lef"), os.path.join(lef_dir, "fakeregfile_128x64.lef")]
     return lefs
 
