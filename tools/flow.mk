@@ -296,10 +296,23 @@ abstract-run:
 # written flat for the level above.
 MODES := func shift
 
+MODE_SDC_FILES := $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+MODE_SDC_STAMP := $(BUILD)/mode_sdc.stamp
+MODE_SDC_INPUTS := $(RESULTS)/6_final.odb $(SDC_FILE) $(ROOT)/flow/common/write_mode_sdc.tcl /opt/signoff/sdc.tcl
+
 .PHONY: mode-sdc
-mode-sdc: $(RESULTS)/6_final.odb $(ROOT)/flow/common/write_mode_sdc.tcl
+mode-sdc: $(MODE_SDC_STAMP)
+
+# Written again only when the final database, the constraints or the script changed in content.
+$(MODE_SDC_STAMP): $(MODE_SDC_INPUTS) $(MODE_SDC_FILES)
+	@{ cat $(MODE_SDC_INPUTS); echo "$(MODES)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if $(foreach file,$(MODE_SDC_FILES),test -f $(file) && ) cmp -s $@.new $@; then \
+	  echo "Mode constraint inputs unchanged in content: $(MODE_SDC_FILES) kept"; touch $@; rm $@.new; exit 0; fi; \
 	$(foreach mode,$(MODES),$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_mode_sdc.tcl \
-	  RUN_LOG_NAME_STEM=mode_sdc_$(mode) VIEW_MODE=$(mode) VIEW_SDC=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR) && ) true
+	  RUN_LOG_NAME_STEM=mode_sdc_$(mode) VIEW_MODE=$(mode) VIEW_SDC=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR) && ) \
+	mv $@.new $@
+
+$(MODE_SDC_FILES):
 
 .PHONY: early
 early: $(PLACED_DEF)
@@ -307,5 +320,5 @@ early: $(PLACED_DEF)
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/orfs $(SYNTH_NETLIST) $(SYNTH_REPORTS) $(PLACED_DEF) $(BUILD)/placed.png $(VIEW_DIR) \
-	  $(VIEW_STAMP) $(addprefix $(BUILD)/final.,$(FINAL_FILES) png) $(SIGNOFF_LIB_DIR)
+	rm -rf $(BUILD)/orfs $(SYNTH_NETLIST) $(SYNTH_STAMP) $(SYNTH_REPORTS) $(PLACED_DEF) $(BUILD)/placed.png $(VIEW_DIR) \
+	  $(VIEW_STAMP) $(MODE_SDC_STAMP) $(addprefix $(BUILD)/final.,$(FINAL_FILES) png) $(SIGNOFF_LIB_DIR)
