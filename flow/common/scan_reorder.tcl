@@ -1,7 +1,9 @@
 # Reorders each scan chain after the clock tree is built, so that flops on one leaf of the tree follow each other.
 # A shift path between two leaves carries the clock skew and the on-chip variation of both branches, and at the
 # fast corner most such paths missed hold. Each chain keeps its flops, its first and its last flop, and its
-# synchronizer pairs. The leaves are visited in the order in which the chain first reached them.
+# synchronizer pairs. The leaves are visited in the order of the tree: leaves under one buffer follow each other,
+# so that a shift path between two leaves shares most of their clock path and the timer takes back most of the
+# variation, and branches are visited in the order in which the chain first reached them.
 
 set block [ord::get_db_block]
 
@@ -68,6 +70,54 @@ proc reorder_leaf {inst} {
   return [$net getName]
 }
 
+# Clock nets from the root down to a leaf net, through the tree's buffers and inverters
+proc reorder_branch {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set branch [list $net_name]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { break }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { break }
+    set net [$input getNet]
+    set branch [linsert $branch 0 [$net getName]]
+  }
+  return $branch
+}
+
+proc reorder_compare {left right} {
+  foreach a $left b $right {
+    if {$a eq ""} { return -1 }
+    if {$b eq ""} { return 1 }
+    if {$a != $b} { return [expr {$a < $b ? -1 : 1}] }
+  }
+  return 0
+}
+
+# Leaves in the order of the tree. Each net of a branch is ranked by the first leaf under it that the chain reached.
+proc reorder_tree_order {leaves} {
+  set first {}
+  set branches {}
+  set index 0
+  foreach leaf $leaves {
+    set branch [reorder_branch $leaf]
+    dict set branches $leaf $branch
+    foreach net $branch {
+      if {![dict exists $first $net]} { dict set first $net $index }
+    }
+    incr index
+  }
+  set keyed {}
+  foreach leaf $leaves {
+    lappend keyed [list [lmap net [dict get $branches $leaf] {dict get $first $net}] $leaf]
+  }
+  return [lmap entry [lsort -command reorder_compare -index 0 $keyed] {lindex $entry 1}]
+}
+
 proc reorder_is_first_stage {inst} {
   if {![info exists ::env(SCAN_SYNC_FIRST)]} { return 0 }
   foreach pattern $::env(SCAN_SYNC_FIRST) {
@@ -96,18 +146,15 @@ foreach {clock first_chain chain_count} $::env(SCAN_CHAINS) {
       }
     }
 
-    # Leaves in the order of first reach; the first and the last unit stay where they are
+    # Leaves in the order of the tree; the first and the last unit stay where they are
     set groups [dict create]
+    dict set groups [lindex $units 0 0] {}
     foreach unit [lrange $units 1 end-1] {
       dict lappend groups [lindex $unit 0] $unit
     }
     set order [list [lindex $units 0]]
-    if {[dict exists $groups [lindex $units 0 0]]} {
-      lappend order {*}[dict get $groups [lindex $units 0 0]]
-      dict unset groups [lindex $units 0 0]
-    }
-    dict for {leaf group} $groups {
-      lappend order {*}$group
+    foreach leaf [reorder_tree_order [dict keys $groups]] {
+      lappend order {*}[dict get $groups $leaf]
     }
     lappend order [lindex $units end]
 

@@ -99,7 +99,8 @@ export MAX_ROUTING_LAYER = M7
 # One tree from the clk pin on the west edge at mid-height, with its root buffer beside the pin in the centre
 # channel. BUFx12f and BUFx16f drive the branches and clusters, and the slew aim of 50 ps at the slow corner
 # leaves the typical corner under the kit's 60 ps. The banks' flops are balanced against the top's through the
-# insertion delay in the banks' timing views (about 155 ps at the slow corner).
+# insertion delay in the banks' timing views (about 155 ps at the slow corner). The registers behind the data
+# inputs are scheduled earlier than the rest (pre_cts.tcl).
 export PRE_CTS_TCL = $(OTR_FLOW)/pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_slew 50
 export MIN_CLK_ROUTING_LAYER = M4
@@ -109,8 +110,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(OTR_FLOW)/post_cts.tcl
 export OTR_TOP_SDC = $(SDC_FILE)
 
-# Hold is repaired at both corners with 10 ps in hand for the difference between the banks' views and flat timing.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at both corners to 6 ps of slack beyond the uncertainty, from the placement estimate. The
+# ends that still miss 5 ps are mended on the routed top with extracted parasitics.
+export HOLD_SLACK_MARGIN = 6
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(OTR_FLOW)/pre_final_report.tcl
