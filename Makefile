@@ -2,8 +2,8 @@ LEVELS := otr_bank otr_top
 FLOW := $(MAKE) --no-print-directory -f tools/flow.mk
 SIGNOFF := signoff
 
-.PHONY: all test model function layout early floorplan-check flow-check equivalence checks bench mutants \
-  flat-timing signoff handoff $(LEVELS) clean
+.PHONY: all test model function layout early floorplan-check flow-check equivalence checks clock-schedule bench \
+  mutants flat-timing signoff handoff $(LEVELS) clean
 
 all: layout
 
@@ -11,12 +11,13 @@ all: layout
 # of the top by class (both outside CI).
 include scripts/pictures.mk
 include scripts/hold_buffers.mk
+include scripts/clock_arrival.mk
 
 # CONTINUOUS INTEGRATION
 # Function checks at both levels, then both levels routed to GDS at full size, the early
 # sign-off on each placed level, the floorplan rules, the routed flow against the pending
-# list, the equivalence of each routed netlist with its RTL, and the project's own checks.
-test: function layout early floorplan-check flow-check equivalence checks
+# list, the equivalence of each routed netlist with its RTL, the top's clock schedule and the project's own checks.
+test: function layout early floorplan-check flow-check equivalence clock-schedule checks
 
 # FUNCTION
 # Each level has its own bench: the bank's at its own ports, the top's with all eight
@@ -62,6 +63,10 @@ floorplan-check: layout
 checks: layout
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks check-cases
 
+# The routed top's clock arrival by register group at SS and FF, held to the windows of its clock schedule.
+clock-schedule: layout
+	$(MAKE) --no-print-directory -f scripts/clock_arrival.mk clock-arrival clock-arrival-case
+
 # Each routed level's flow: unconstrained endpoints, unmatched constraints, macros, supply,
 # unrouted nets, router DRC and slack, failing on what signoff/pending does not list.
 flow-check: layout
@@ -103,7 +108,7 @@ signoff: layout
 	$(SIGNOFF) run signoff/otr_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/otr_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk check-ir-split || status=1; \
-	$(MAKE) --no-print-directory -k floorplan-check flow-check equivalence checks flat-timing || status=1; \
+	$(MAKE) --no-print-directory -k floorplan-check flow-check equivalence clock-schedule checks flat-timing || status=1; \
 	exit $$status
 
 clean:
