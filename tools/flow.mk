@@ -120,9 +120,12 @@ synth-run:
 # first database instead.
 RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN_NICKNAME)/base
 
-# Settings of the router's own, as hooks of this folder: the top turns off the crosstalk cures of nets over the
-# banks before global routing.
-PNR_HOOKS_otr_top := PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/hooks/otr_top_pre_grt.tcl
+# Settings of the router's own, as hooks of this folder: the top has its clock schedule built as skew, turns off
+# the crosstalk cures of nets over the banks and repairs hold only in part before routing, and mends hold on the
+# routed top with extracted parasitics.
+PNR_HOOKS_otr_top := PRE_CTS_TCL=$(ROOT)/tools/hooks/otr_top_pre_cts.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/hooks/otr_top_pre_grt.tcl \
+  POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/hooks/otr_top_post_route.tcl
 
 # STAGE STAMPS
 # A stage is redone when the content of a script or setting that it reads has
