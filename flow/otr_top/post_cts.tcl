@@ -103,6 +103,30 @@ foreach macro_name [lsort -unique [lmap entry $::otr_macro_clock_pins {lindex $e
     puts "otr_top: $macro_name clocked by [$buffer getName] beside [$nearest getName]"
     incr index
 }
+
+# CLOCK BUFFERS AT THE CORE'S EDGES
+# The rows along the core's north and south edges lie farthest from the grid's feeds, and their static drop in
+# the strips reads about 0.7 points over that of rows 3 um inside. A clock buffer there draws several times a
+# register's current, so the tree's buffers in the outer 3 um are moved 3 um inward; detailed placement
+# legalizes them.
+set core [$block getCoreArea]
+set edge [expr {round(3.0 * $dbu)}]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    if {$y + $height > [$core yMax] - $edge} {
+        $inst setLocation $x [expr {$y - $edge}]
+        incr moved_buffers
+    } elseif {$y < [$core yMin] + $edge} {
+        $inst setLocation $x [expr {$y + $edge}]
+        incr moved_buffers
+    }
+}
+puts "otr_top: $moved_buffers clock buffers moved in from the core's north and south edges"
 detailed_placement
 
 # SCAN ORDER

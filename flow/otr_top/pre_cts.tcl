@@ -34,7 +34,8 @@ puts "otr_top: register file clock pins taken off the clock net: [llength $::otr
 # every register lies within two logic cells of the port, are built earlier than the rest of the tree by the
 # target below, in ps at SS. The CPU bus's first stages stand in the strips, the tree's farthest sinks, so a lead
 # there delays the whole tree: they get just enough to come before the mean at FF. Valid and ready inputs, whose
-# logic runs deeper, keep the common target, since an early capture would cost their long paths setup.
+# logic runs deeper, keep the common target and their port buffers, since a delay cell would cost their long
+# paths setup.
 source [file join [file dirname [info script]] port_registers.tcl]
 set otr_schedule {
     s_axi_*    -20 HB4xp67_ASAP7_75t_R
