@@ -21,9 +21,10 @@ def table(title, clk_arrival, pclk_arrival, bank_arrival, spread):
             arrival = clk_arrival(group)
             lines.append(row(f"u_{group}.q[{bit}]", "SDFHx1_ASAP7_75t_R", "CLK", group, "clk",
                              arrival - spread, arrival + spread))
-    for group in PCLK_GROUPS:
+    for index, group in enumerate(PCLK_GROUPS):
+        arrival = pclk_arrival + index * spread / 2
         lines.append(row(f"u_{group}.q[0]", "SDFHx1_ASAP7_75t_R", "CLK", group, "pclk",
-                         pclk_arrival - spread, pclk_arrival + spread))
+                         arrival - spread, arrival + spread))
     for bank in range(8):
         lines.append(row(f"gen_bank[{bank}].u_bank", "otr_bank", "clk", f"bank_{bank}", "clk",
                          bank_arrival, bank_arrival))
