@@ -1016,6 +1016,11 @@ Straps
   apart a 1.7 um strap drops 37 uA/um x (15 um)\ :sup:`2` x 0.24 ohm/um / 8 = 0.25 mV,
   so their width serves the banks' current, which they carry to the straps under the
   bumps.
+* The rows at the core's north and south edges still read the strips' largest drop,
+  1.6 to 1.9% in the north strip against about 1.0% 3 um inside. A leaf clock buffer
+  draws about 16 to 30 uW, several times a register, and one in the top row took the
+  top's VDD drop to 2.25%. The tree's buffers are therefore moved 3 um in from both
+  edges after the tree is built, which left 1.80% on either rail.
 * Each plain channel gets one wide pair (1.3 to 2 um in an 8 um channel). The centre
   channel keeps its 0.8 um pair in the middle, and has no room for more.
 * Over the spine, a 2 um pair in each 12.6 um space between the 0.8 um pairs gives each
@@ -1146,15 +1151,11 @@ run through the channel into the spine and branch to each pair's latitude and to
 each strip. Each bank's ``clk`` pin sits at the middle of its pin edge, and the
 top's tree is balanced to the bank's own insertion delay from its timing view
 (about 155 ps at SS), so that the registers on both sides of a bank port see one
-clock. The tree's own estimate on the current layout puts its sinks 193 to
-376 ps after the root at SS, the bank pins at the early end. Timed flat, the
-banks' registers and the top's have the same mean arrival within about 10 ps
-(about 357 ps at SS), as the bank port budgets assume.
-
-The port registers at the strips and the spine's ends lie farthest from the
-root and are clocked about 30 to 40 ps after the mean at FF. The top's input
-budgets let data change at the mean arrival, so these inputs carry most of the
-top's hold buffers.
+clock. The tree's own estimate on the current layout puts its sinks 197 to
+392 ps after the root at SS, the bank pins at the early end. Timed flat, the
+banks' registers and the top's have the same mean arrival within about 22 ps
+(the top's at 357 ps at SS, the banks' at 335 to 346 ps), and every bank port
+meets its budget in every placement.
 
 The tree's wires are sized from M5's resistance (about 19 ohm/mm, where the
 platform estimates 51), with BUFx12f and BUFx16f branches and a BUFx24 root, and
@@ -1164,12 +1165,99 @@ the hardened banks, which arrives about 200 ps early. ``pclk`` drives only the
 APB block at the spine centre and its scan chain.
 
 Scan chains are first stitched by location after global placement, then
-reordered after the tree is built so that flops on one leaf follow each other. A
-shift path between two leaves carries the skew and derate of both branches, and
-reordering cut those links from about 17,000 to 2,000 and the hold buffers by
-about half. Hold repair may use the kit's HB delay cells, which take the place
-of about three buffers each, and after global routing it mends only the ends
-that miss, since the router's clock estimate runs late at the strips.
+reordered after the tree is built so that flops on one leaf follow each other,
+and leaves under one buffer follow each other. A shift path between two leaves
+carries the skew and derate of both branches below their common buffer, and
+reordering cut those links from about 17,000 to 2,300. Taking the leaves in the
+tree's order cut the hold buffers on shift paths from 568 to 89. Hold repair may
+use the kit's HB delay cells, which take the place of about three buffers each.
+
+Clock schedule
+^^^^^^^^^^^^^^
+
+The top's input budgets let data change at the mean clock arrival, and the
+timer counts that launch from the early arrival at the mean while the capturing
+register takes its late arrival. The two share no clock path that the timer could
+give back, so 5% of derate each way on a tree of about 235 ps at FF asks some
+24 ps of hold at every input register, before the 8 ps of uncertainty and the
+register's hold time. In release 1.1 the input registers lay within 12 ps of the
+mean at both corners, the CPU bus's north inputs 4 ps after it at FF, and the
+inputs carried 2,907 of the top's 3,507 hold buffers (run record *Top: clock schedule and hold repair*).
+
+The registers behind the data inputs are therefore built earlier than the rest
+of the tree. A data input is one whose every register lies within two logic
+cells of the port. The schedule sets a target on each group's clock pins, and
+the tree builder builds it as skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 12 40
+
+   * - group
+     - registers
+     - target at SS
+     - port buffer
+     - reason
+   * - upstream AXI data inputs (``s_axi_*``, 439 ports)
+     - 892
+     - -20 ps
+     - HB4
+     - the registers stand in the spine's north end, behind a mux and some wire
+   * - memory-side data inputs (``m_axi_*``, 280 ports)
+     - 280
+     - -20 ps
+     - HB4
+     - as above, at the south end
+   * - CPU bus inputs (800 ports)
+     - 800
+     - -10 ps
+     - HB4
+     - the first stages stand in the strips, the tree's farthest sinks
+   * - valid and ready inputs, all outputs, taps, the rest
+     - the rest
+     - common
+     - as placed
+     - a delay cell at a valid or ready input would cost setup on its long paths
+
+A lead at the strips can only be had by delaying every other sink. A target of
+-25 ps at every data input, the strips included, made the whole tree about 15 ps
+later (its latest sink at 420 ps at SS, against 405 ps in release 1.1), which
+costs hold at every input through the derate and adds clock power. The CPU bus
+therefore gets just enough to come before the mean at FF, and the latest sink
+came at 391 ps. The port buffers of the data inputs are HB4 delay
+cells, which cover most of the remaining hold in the one cell that every port has
+anyway.
+
+The lead moves setup slack from the input paths to the paths that leave the
+input registers. An upstream input path starts with 472 ps at SS (909 ps less
+the 410 ps budget and the uncertainty) and gives up the lead and the delay cell
+(about 108 ps at SS), and the data inputs keep about 100 ps of setup slack or more at
+SS (the upstream write data). The registers' own paths into the front end, the
+merge and the return taps gain the lead. The worst setup paths of the top are the ready inputs into the clock
+gates of the arbiter's input buffers, which the schedule does not move. They
+ended the routed top at +21.7 ps and are mended on the routed top.
+
+The routed top holds the schedule to the windows of ``flow/otr_top/clock_schedule.txt``
+(data input groups before the mean at SS and FF, inside the 45 ps that the
+sign-off allows a port register; the other groups within 20 ps of it), by the
+project's clock arrival check.
+
+Hold repair
+^^^^^^^^^^^
+
+Hold is repaired at both corners after the tree, to 6 ps of slack beyond the
+8 ps of uncertainty on the placement estimate. After global routing only misses
+of over 30 ps are mended, and on the routed top, with extracted parasitics, every
+end under 5 ps is mended to 5 ps. The estimates before routing put the clock at
+the strips and the spine's ends later at FF than extraction does (by 17 ps on the
+placement estimate and 36 ps on the global routes at a CPU input), so a repair
+to the full margin there pads ends that meet hold once routed. The aim is 5 ps at
+sign-off and in flat timing, not zero. Flat timing counts the port budgets from
+the mean of all registers, the banks' included, which read up to 4 ps earlier at
+FF than the top's own in release 1.1, and a repair to zero left +2.7 ps there. On
+the current layout flat timing reads +5.2 ps and the top's own run +4.5 ps, at a scan
+input that the routed top's extraction read 0.7 ps better than sign-off does.
+
 
 Bank port budgets
 -----------------

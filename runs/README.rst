@@ -224,6 +224,42 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - 190 (global route, none short of tracks)
      - 0, deck 0
      - 14,298
+   * - otr_top
+     - clock schedule of 25 ps at every data input, HB3 and HB4 port buffers, hold repair to 6 ps after the tree and after global routing (``otr_top_clock_schedule.rst``, run 5)
+     - GDS
+     - -3.2 (final report)
+     - 0
+     - met (1,869 hold buffers)
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_top
+     - hold repaired on the routed top alone, with extracted parasitics (``otr_top_clock_schedule.rst``, run 4)
+     - GDS
+     - +38.0 (routed repair)
+     - 0
+     - +9.2 (routed repair), 2,101 hold buffers
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_top
+     - schedule of 20 ps at the AXI and 10 ps at the CPU data inputs, HB4 port buffers, scan in tree order, routed setup round (``otr_top_clock_schedule.rst``, run 7, commit 804fc32)
+     - GDS, sign-off
+     - +26.0 (flow), sign-off +28.6
+     - 0
+     - sign-off +6.5 (949 hold buffers)
+     - 172 (global route)
+     - 0, deck 0; drop 2.25% (fail)
+     - 14,209
+   * - otr_top
+     - clock buffers 3 um inside the core's north and south edges (``otr_top_clock_schedule.rst``, run 8, commit 00d5de6), release run (``release.rst``)
+     - GDS, sign-off
+     - +31.3 (flow), sign-off +28.7
+     - 0
+     - sign-off +4.5 (908 hold buffers)
+     - not recorded
+     - 0; drop 1.80%
+     - 14,264
 
 Pictures
 --------

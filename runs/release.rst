@@ -1,6 +1,109 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is built from commit 00d5de6. Its RTL, constraints and bank layout are those
+of release 1.1, apart from the bank's RTL assertions, which are checked from the first
+reset cycle on and synthesize to the same netlist. The top's clock tree and hold repair
+changed (*Top: clock schedule and hold repair*).
+
+Clean sign-off with the record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit 804fc32 in a folder of its own, built with ``env -i`` (no
+``FLOW_HOME``) and an empty HOME, ran ``make layout`` in 11 minutes and gave the same
+final DEF as ``build/`` at both levels. It was brought to commit 00d5de6, and
+``make signoff SIGNOFF_FLAGS=--record`` then rebuilt the top from its clock tree stage
+and ran the whole sign-off at the bank and then at the top, each into its own folder,
+and the project's checks. The bank's run passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        13 of 13 items passed, 115 s
+    PASS  slack        36 of 36 items passed, 120 s
+    PASS  power        3 of 3 items passed, 311 s
+    PASS  ir           2 of 2 items passed, 425 s
+    PASS  mutants      2 of 2 items passed, 439 s
+    SIGNOFF PASS otr_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's run was ended six minutes in by the kernel's out-of-memory killer, because two
+partial sign-off runs of trial layouts shared the machine with it. ``make signoff`` went on
+with the project's checks, which all passed, except the drop split, which had no top
+report to read::
+
+    check_floorplan otr_bank: PASS (0 misses)
+    check_floorplan otr_top: PASS (0 misses)
+    check_flow: PASS, otr_bank
+    check_flow: PASS, otr_top
+    Verdict: EQUIVALENT (exit 0)          (both levels' routed netlists)
+    clock_arrival: PASS
+    flat_timing: slack PASS, worst setup 0.0407 ns, worst hold 0.0052 ns
+    flat_timing: budget PASS, 0 bank pins outside their windows in func slow, func fast, shift slow, shift fast
+
+with each bad case failing as it must. The top's whole run was then started again alone
+in the same clone, with the same command line (``signoff run signoff/otr_top.toml
+--record``, empty HOME), while the last of the checks ran beside it, and the drop split
+after it::
+
+    PASS  bench        16 of 16 items passed, 190 s
+    PASS  coverage     3 of 3 items passed, 261 s
+    PASS  electrical   13 of 13 items passed, 469 s
+    PASS  slack        42 of 42 items passed, 567 s
+    PASS  gatesim      24 of 24 items passed, 700 s
+    PASS  power        4 of 4 items passed, 1106 s
+            note: each otr_bank counts with the 19.47 mW of its own run
+    PASS  ir           2 of 2 items passed, 1532 s
+    PASS  mutants      2 of 2 items passed, 1733 s
+    PASS  drc          3 of 3 items passed, 2217 s
+    PASS  clocks       16 of 16 items passed, 3367 s
+    PASS  sdc          23 of 23 items passed, 3375 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS otr_top: 30 passed; not applicable: frozen, antenna, faults, record
+    check_ir_split: VDD bank 0.44 % + top 1.80 % = 2.24 % (at most 3.0 %) PASS
+    check_ir_split: VSS bank 0.58 % + top 1.80 % = 2.38 % (at most 3.0 %) PASS
+
+The top's run took 3,391 s. ``make signoff`` had taken 3,668 s up to its end, without a
+top run that finished. Its figures and items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - top
+   * - setup slack, ``func`` SS
+     - +27.8 ps
+     - +28.7 ps (est.), ``s_axi_arvalid`` into the upstream AR skid's clock gate
+   * - hold slack, FF
+     - +13.6 ps
+     - +4.5 ps (est.), a scan input of the arbiter's write response buffers
+   * - port registers from the mean clock arrival (limit 45.5 ps)
+     - 
+     - 27.5 ps at SS, 20.8 ps at FF
+   * - static drop VDD, VSS
+     - 0.44%, 0.58%
+     - 1.80%, 1.80% (est.)
+   * - power at TT on the workload
+     - 19.47 mW (est.)
+     - 202.7 mW (est.), 7.5 mW of it in the clock tree
+   * - cell area
+     - 3,051 um\ :sup:`2`
+     - 14,264 um\ :sup:`2`
+   * - lines, branches
+     - 100%, 97.5%
+     - 99.9%, 98.6%
+   * - mutants, all / control
+     - 86.7% / 95%
+     - 90% / 85%
+
+``make handoff`` then ran in the same clone in 71 s and wrote the views of both levels
+into ``build/handoff``; the top's CPU bus pin order equals the committed one.
+
+Not done for this release: the runs with ``--release``, for lack of time after the top's
+whole run had to be repeated. The record was renewed by the whole runs with ``--record``
+above (``runs/signoff.csv``).
+
 Release 1.1
 -----------
 

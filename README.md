@@ -16,66 +16,105 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 the integration notes in `doc/integration.rst` and the review table in
 `doc/design_review.rst`. Run records are in `runs/`.
 
-## Release 1.1
+## Release 1.2
 
-**Release 1.1 is signed off at both levels.** `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone of commit dc89d05, with an empty HOME, ended in SIGNOFF PASS at `otr_bank` and
-at `otr_top` under the release bars, and every project check passed: the drop split, the
-floorplan rules, the routed-flow check, the equivalence of both routed netlists with their
-RTL, the four-state run, scan shift, SLVT share, latency per bank and flat timing of both
-levels, with every bad case failing as it must. `signoff/pending` is empty. The clone was
-built with `make layout` at commit 55f7fa3 and brought to commit dc89d05, which changes
-only the run record and its notes, before `make signoff`, whose layout step then ran no
-stage. The run and its durations are in `runs/release.rst`, and `make handoff` was run in
-the same clean clone. Release 1.1 is the commit that adds this note, and the commits after
-dc89d05 add records and documents only.
+Release 1.2 changes the top's clock tree and hold repair, on the RTL, constraints and
+bank layout of release 1.1. The figures below come from commit 00d5de6, whose layouts a
+clean clone rebuilt byte for byte, and from the runs named beside each.
 
-Nothing of the sign-off is open. Not done for this release: whole runs with `--record`
-at either level, since the sign-off command refuses `--record` with `--release`. The
-record was renewed by partial runs before the release runs instead.
+**Release 1.2 is signed off at both levels, with two of its own targets missed.** On a
+clean clone of commit 00d5de6 with an empty HOME and no `FLOW_HOME`, the whole sign-off
+runs gave SIGNOFF PASS at `otr_bank` (28 passed) and at `otr_top` (30 passed), and every
+project check passed: the drop split, the floorplan rules, the routed-flow check, the
+equivalence of both routed netlists with their RTL, the clock schedule, the four-state run,
+scan shift, SLVT share, latency per bank and flat timing, with every bad case failing as it
+must. The top's hold at FF is +4.5 ps against the +5 ps aimed at, and its power 202.7 mW
+against the 201.5 mW of release 1.1 (below). `signoff/pending` is empty. The runs used
+`--record`, which renewed `runs/signoff.csv`; `make signoff`'s own top run was ended by the
+out-of-memory killer while trial runs shared the machine, and was run again alone in the
+same clone (`runs/release.rst`). `make handoff` ran in that clone in 71 s. Release 1.2 is
+the commit that adds this note, and the commits after 00d5de6 add records, documents, a
+test input and the CI summary line only.
 
-The design files are those of commit dc89d05. The RTL is the one frozen at commit 57f2267,
-the bank's layout that of commit f225384 and the top's that of commit ef0cc7d, which the
-clean clone rebuilt byte for byte (same DEF and netlist at both levels). Nothing in the
-RTL, the constraints or the layouts changed since release 1.0. What changed:
+What changed in the top:
 
-- The bank has a testbench of its own at its ports, written from the specification's new
-  section Bank ports, which gives every bank output cycle by cycle. It judges the bank:
-  100% of lines and branches, gate-level runs on both netlists, and 26 of 30 mutants of the
-  same draw (86.7%, bar 85%; 25 of 30 through the top's ports in 1.0) and 19 of 20 in
-  control logic. The four survivors and their reasons are in `runs/otr_bank_signoff.rst`.
-  The top's bench still tests all eight banks where they stand.
-- The bank's power now comes from that bench's workload run, which sends the bank 0.125
-  requests of each kind per cycle, the share of one bank in the top's workload: 19.47 mW
-  (19.09 mW on the top's workload), so the top reads 201.5 mW (198.5 mW in 1.0).
-- `make layout` on a current build runs no stage at either level (9 s): the bank's
-  abstract views and the GDS merge are redone only when their inputs change in content.
+- A clock schedule. The registers behind the data inputs, those whose every register lies
+  within two logic cells of the port, are built earlier than the rest of the tree: 20 ps
+  at SS at the AXI ports, 10 ps at the CPU bus, whose first stages are the tree's farthest
+  sinks. Their port buffers are HB4 delay cells. The specification's section Clock
+  structure gives the schedule and its reasons, and `make clock-schedule` holds the routed
+  top to it at SS and FF.
+- Scan chains follow the clock tree's branches, so that a shift path between two leaves
+  shares all but their last buffer.
+- Hold is repaired after the tree to 6 ps beyond the uncertainty, after global routing only
+  where it misses by over 30 ps, and on the routed top to 5 ps where an end still misses.
+  A setup round on the routed top aims at 30 ps.
+- The tree's buffers stand 3 um inside the core's north and south edges, whose rows read
+  the strips' largest static drop.
+- The bank's RTL assertions are checked from the first reset cycle on. `make clean`
+  removes the synthesis stamp, `make handoff` writes the mode constraints only when their
+  inputs change, and the floorplan check finds the installed flow without `FLOW_HOME`.
 
-## Targets and results
+The work is recorded in `runs/otr_top_clock_schedule.rst` and the release runs in
+`runs/release.rst`.
 
-Figures from the release runs of `make signoff` on the clean clone of commit dc89d05, and
-flat timing and the project's checks from the same `make signoff`.
+## Targets of release 1.2
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup: bank +27.8 ps, top +30.6 ps; flat +39.9 ps (est.) | release runs, flat timing |
-| hold at FF | >= 0 | bank +13.6 ps, top +6.2 ps; flat +2.7 ps (est.) | release runs, flat timing |
-| bank port budgets in all eight placements | inside the windows | 0 pins outside, both modes, SS and FF, every bank | flat timing |
-| sustained rate, AR / AW / R / W | one per cycle | 1.000 / 1.000 / 0.999 / 1.000 | top's `+test=workload` |
-| request and release latency, any bank | <= 7 cycles | 6 and 6 in every bank; 2 and 3 at the bank's own ports | top's and bank's `+test=latency` |
-| slew at SS (CPU bus included) | <= 320 ps | at most 176.5 ps | top's release run |
-| static IR drop, bank / top / sum | 1.0% / 2.0% / 3% | VDD 0.44% / 1.88% / 2.33%, VSS 0.58% / 1.86% / 2.44% (est.) | release runs, `check_ir_split.py` |
-| SLVT share | <= 25% | 0% at both levels | `check_slvt.py` |
-| outline, top | <= 110,000 um2, 1.5 to 1.7 | 261.1 x 417.4 um, 108,984 um2, 1.60 | top's release run |
-| outline, bank | <= 8,300 um2 | 89.4 x 91.3 um, 8,161 um2 | bank's release run |
-| cells | about 275,000 as placed | 253,172 placed (79,900 in the top, 21,659 in each bank), without fillers, taps and decaps; 200,803 synthesized | `check_slvt.py`, top's release run |
-| power at TT, workload | | top 201.5 mW with each bank at 19.47 mW on its own workload (est.) | release runs |
-| top hold buffers | | 3,507 (from 12,335 on the earlier outline) | `make hold-buffers` |
-| line and branch coverage, bank / top | 90% | 100% and 100% / 99.9% and 98.6% | release runs |
-| mutants caught, bank / top | 85% | 86.7% (own bench) / 90.0% | release runs |
+| target | bar | release 1.1 | release 1.2 | run |
+|---|---|---|---|---|
+| top hold buffers (hold repair's) | at most 1,200 | 3,507 | 908 | `make hold-buffers` |
+| all HB delay cells of the top | | 5,261 | 2,947 (1,519 of them port buffers) | `make hold-buffers` |
+| worst hold at FF, top's run | at least +5 ps | +6.2 ps | +4.5 ps, missed | top's whole run |
+| worst hold at FF, flat | at least +5 ps | +2.7 ps | +5.2 ps (est.) | flat timing |
+| worst setup at SS, func, top's run | at least +25 ps | +30.6 ps | +28.7 ps | top's whole run |
+| worst setup at SS, func, flat | at least +25 ps | +39.9 ps | +40.7 ps (est.) | flat timing |
+| worst setup and hold, bank | unchanged | +27.8 / +13.6 ps | +27.8 / +13.6 ps | bank's run |
+| top's power at TT, workload | under 201.5 mW | 201.5 mW | 202.7 mW (est.), missed | top's whole run |
+| top's static drop, VDD / VSS | 2.0% | 1.88% / 1.86% | 1.80% / 1.80% (est.) | top's whole run |
+| drop, bank and top together | 3% | 2.33% / 2.44% | 2.24% / 2.38% (est.) | `check_ir_split.py` |
+| bank pins outside their windows | 0 | 0 | 0, both modes, SS and FF, every bank | flat timing |
+| CPU bus | two cycles, slew within 320 ps | two cycles, 176.5 ps | two cycles, at most 187.6 ps anywhere | top's bench, top's whole run |
+| SLVT share | at most 25% | 0% | 0% at both levels | `check_slvt.py` |
+| sign-off | SIGNOFF PASS at both levels | PASS, PASS | PASS, PASS | clean clone |
 
 Figures marked (est.) rest on the register files' typical-only timing view or on the
 specification's power estimates for them, and are estimates.
+
+Two targets are missed. The top's worst hold, +4.5 ps, is at one scan input of the
+arbiter's write response buffers. The routed top's own extraction read its worst hold at
++5.2 ps, so the last hold repair, which aims at 5 ps, did not run, and flat timing reads
+that path at +5.2 ps. A
+repair margin of 8 ps after the tree took the flow's worst hold to +7.7 ps with three more
+buffers, too late to be signed off for this release. The top's power rose by 1.2 mW (0.6%)
+over release 1.1 with the same bank figure. Its hold and port buffers draw 0.65 mW of its
+own 45.8 mW, and the rise was not traced to its cells. Both stand in the run record
+*Top: clock schedule and hold repair*. The bank's branch coverage fell from 100% to 97.5%,
+since the branch in which its RTL assertions are not yet armed is never taken once a reset
+has been seen.
+
+## Targets and results
+
+Figures from the runs of the clean clone of commit 00d5de6 (`runs/release.rst`), with
+flat timing and the project's checks from the same clone.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup: bank +27.8 ps, top +28.7 ps; flat +40.7 ps (est.) | whole runs, flat timing |
+| hold at FF | >= 0 | bank +13.6 ps, top +4.5 ps; flat +5.2 ps (est.) | whole runs, flat timing |
+| bank port budgets in all eight placements | inside the windows | 0, both modes, SS and FF, every bank | flat timing |
+| sustained rate, AR / AW / R / W | one per cycle | 1.000 / 1.000 / 0.999 / 1.000 | top's `+test=workload` |
+| request and release latency, any bank | <= 7 cycles | 6 and 6 in every bank; 2 and 3 at the bank's own ports | top's and bank's `+test=latency` |
+| slew at SS (CPU bus included) | <= 320 ps | at most 187.6 ps | top's whole run |
+| static IR drop, bank / top / sum | 1.0% / 2.0% / 3% | VDD 0.44% / 1.80% / 2.24%, VSS 0.58% / 1.80% / 2.38% (est.) | whole runs, `check_ir_split.py` |
+| SLVT share | <= 25% | 0% at both levels | `check_slvt.py` |
+| outline, top | <= 110,000 um2, 1.5 to 1.7 | 261.1 x 417.4 um, 108,984 um2, 1.60 | top's whole run |
+| outline, bank | <= 8,300 um2 | 89.4 x 91.3 um, 8,161 um2 | bank's whole run |
+| cells | about 275,000 as placed | 251,108 placed (77,836 in the top, 21,659 in each bank), without fillers, taps and decaps; 200,803 synthesized | `check_slvt.py` |
+| power at TT, workload | | top 202.7 mW (miss) with each bank at 19.47 mW on its own workload (est.) | whole runs |
+| line and branch coverage, bank / top | 90% | 100% and 97.5% / 99.9% and 98.6% | whole runs |
+| mutants caught, bank / top | 85% | 86.7% (own bench) / 90.0% | whole runs |
+
+Figures marked (est.) are estimates, as above.
 
 ## Building and testing
 
@@ -87,8 +126,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks a
 levels, takes both levels through routing to GDS (the bank first,
 since the top places its views), runs the early sign-off on each placed level, the
 floorplan rules, the routed-flow check against the pending list, the equivalence of each
-routed netlist with its RTL, and the project's own checks (four-state run, scan shift,
-SLVT share, latency per bank). A clean run with an empty HOME took 34 minutes on this
+routed netlist with its RTL, the top's clock schedule, and the project's own checks
+(four-state run, scan shift, SLVT share, latency per bank). A clean run with an empty HOME took 34 minutes on this
 15-core machine at commit e753ba5. Other targets:
 
 | target | what it does |
@@ -96,9 +135,10 @@ SLVT share, latency per bank). A clean run with an empty HOME took 34 minutes on
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (needs the `rumur` package) |
 | `make otr_bank`, `make otr_top` | synthesis and layout of one level |
 | `make early` | `signoff run --early` on each placed level |
-| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI, 2 h 16 min on a clean checkout after 12 min of `make layout`); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI; on a clean checkout the bank's run took 10 minutes, the top's 57 and the checks about 40, after 11 minutes of `make layout`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing` | flat timing of both levels and the bank port budgets in every placement (outside CI, about 25 minutes) |
 | `make handoff` | for both levels GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF and the SDC of each mode, and the CPU bus pin order, in `build/handoff` |
+| `make clock-schedule` | the routed top's clock arrival by register group at SS and FF, held to its clock schedule (also in CI) |
 | `make pictures`, `make hold-buffers` | unit-coloured pictures of the routed levels; the top's hold buffers by class |
 
 `build/` is the output folder. It may be a link to a cache folder; every result
