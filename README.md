@@ -32,7 +32,7 @@ must. The top's hold at FF is +4.5 ps against the +5 ps aimed at, and its power 
 against the 201.5 mW of release 1.1 (below). `signoff/pending` is empty. The runs used
 `--record`, which renewed `runs/signoff.csv`; `make signoff`'s own top run was ended by the
 out-of-memory killer while trial runs shared the machine, and was run again alone in the
-same clone (`runs/release.rst`). `make handoff` ran in that clone in 71 s. Release 1.2 is
+same clone (*Releases*, section Release 1.2). `make handoff` ran in that clone in 71 s. Release 1.2 is
 the commit that adds this note, and the commits after 00d5de6 add records, documents, a
 test input and the CI summary line only.
 
@@ -55,8 +55,8 @@ What changed in the top:
   removes the synthesis stamp, `make handoff` writes the mode constraints only when their
   inputs change, and the floorplan check finds the installed flow without `FLOW_HOME`.
 
-The work is recorded in `runs/otr_top_clock_schedule.rst` and the release runs in
-`runs/release.rst`.
+The work is recorded in the run record *Top: clock schedule and hold repair*, and the
+release runs in *Releases*, section Release 1.2, both in `runs/`.
 
 ## Targets of release 1.2
 
@@ -94,8 +94,8 @@ has been seen.
 
 ## Targets and results
 
-Figures from the runs of the clean clone of commit 00d5de6 (`runs/release.rst`), with
-flat timing and the project's checks from the same clone.
+Figures from the whole runs of the clean clone of commit 00d5de6 (*Releases*, section
+Release 1.2), with flat timing and the project's checks from the same clone.
 
 | target | limit | measured | run |
 |---|---|---|---|
