@@ -100,9 +100,33 @@ top run that finished. Its figures and items:
 ``make handoff`` then ran in the same clone in 71 s and wrote the views of both levels
 into ``build/handoff``; the top's CPU bus pin order equals the committed one.
 
-Not done for this release: the runs with ``--release``, for lack of time after the top's
-whole run had to be repeated. The record was renewed by the whole runs with ``--record``
-above (``runs/signoff.csv``).
+Release runs
+~~~~~~~~~~~~
+
+With the record renewed from those runs (``runs/signoff.csv``, commit 66ea784), both levels
+were taken through ``signoff run signoff/NAME.toml --release`` on the same layouts in
+``build/``, which equal the clone's byte for byte, one at a time, each with its own
+``--out``. The bank's (``build/signoff/otr_bank.release``, 6 minutes)::
+
+    PASS  slack        36 of 36 items passed, 86 s
+    PASS  mutants      2 of 2 items passed, 305 s
+    PASS  ir           2 of 2 items passed, 335 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS otr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's (``build/signoff/otr_top.release``, 55 minutes)::
+
+    PASS  slack        42 of 42 items passed, 418 s
+    PASS  power        4 of 4 items passed, 924 s
+    PASS  ir           2 of 2 items passed, 1239 s
+    PASS  drc          3 of 3 items passed, 2030 s
+    PASS  clocks       16 of 16 items passed, 3093 s
+    PASS  sdc          23 of 23 items passed, 3097 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS otr_top: 31 passed; not applicable: frozen, antenna, faults
+
+Both levels are signed off under the release bars, with the figures above.
 
 Release 1.1
 -----------

@@ -32,7 +32,9 @@ must. The top's hold at FF is +4.5 ps against the +5 ps aimed at, and its power 
 against the 201.5 mW of release 1.1 (below). `signoff/pending` is empty. The runs used
 `--record`, which renewed `runs/signoff.csv`; `make signoff`'s own top run was ended by the
 out-of-memory killer while trial runs shared the machine, and was run again alone in the
-same clone (*Releases*, section Release 1.2). `make handoff` ran in that clone in 71 s. Release 1.2 is
+same clone (*Releases*, section Release 1.2). Runs with `--release` on the same layouts
+then gave SIGNOFF PASS at `otr_bank` (29 passed) and `otr_top` (31 passed), with the
+record check passing at both. `make handoff` ran in the clean clone in 71 s. Release 1.2 is
 the commit that adds this note, and the commits after 00d5de6 add records, documents, a
 test input and the CI summary line only.
 
@@ -75,7 +77,7 @@ release runs in *Releases*, section Release 1.2, both in `runs/`.
 | bank pins outside their windows | 0 | 0 | 0, both modes, SS and FF, every bank | flat timing |
 | CPU bus | two cycles, slew within 320 ps | two cycles, 176.5 ps | two cycles, at most 187.6 ps anywhere | top's bench, top's whole run |
 | SLVT share | at most 25% | 0% | 0% at both levels | `check_slvt.py` |
-| sign-off | SIGNOFF PASS at both levels | PASS, PASS | PASS, PASS | clean clone |
+| sign-off | SIGNOFF PASS at both levels | PASS, PASS | PASS, PASS (also with `--release`) | clean clone, release runs |
 
 Figures marked (est.) rest on the register files' typical-only timing view or on the
 specification's power estimates for them, and are estimates.
