@@ -110,9 +110,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(OTR_FLOW)/post_cts.tcl
 export OTR_TOP_SDC = $(SDC_FILE)
 
-# Hold is repaired at both corners to 6 ps of slack beyond the uncertainty, from the placement estimate. The
-# ends that still miss 5 ps are mended on the routed top with extracted parasitics.
-export HOLD_SLACK_MARGIN = 6
+# Hold is repaired at both corners to 8 ps of slack beyond the uncertainty, from the placement estimate. The
+# ends that still miss 5 ps are mended on the routed top with extracted parasitics, whose own reading of hold
+# came out up to 0.7 ps better than sign-off's, so the repair after the tree keeps 3 ps more than that aim.
+export HOLD_SLACK_MARGIN = 8
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(OTR_FLOW)/pre_final_report.tcl

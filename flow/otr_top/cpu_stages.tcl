@@ -6,7 +6,8 @@
 # No cell can stand over a bank, so the wire between the strips is cut by repeaters in the channels between the
 # banks, as few as keep every hop within the longest that the slew limit allows. The inverter that drives the wire
 # is fixed beside the first flop and sized up, each repeater is fixed under the bit's track, and every hop is kept
-# from repair, which would only pile buffers into the strips.
+# from repair, which would only pile buffers into the strips. Both are placed at drive 8 and taken to drive 4 once
+# the clock tree is built (post_cts.tcl).
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
@@ -266,7 +267,7 @@ proc ::otr::place_repeaters {items span} {
 }
 
 # STAGES
-# Longest M7 hop between two cells of a bit, in um. A BUFx8 reaches 180 ps of slew there at SS with the worst
+# Longest M7 hop between two cells of a bit, in um. A BUFx4 reaches 212 ps of slew there at SS with the worst
 # extracted capacitance and the 5% derate, against the 320 ps limit.
 set ::otr::cpu_max_hop 130.0
 set placed 0

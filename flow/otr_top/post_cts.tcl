@@ -132,6 +132,41 @@ detailed_placement
 # SCAN ORDER
 source [file join $::env(FLOW_COMMON_DIR) scan_reorder.tcl]
 
+# CPU BUS DRIVE
+# The CPU bus's wire drivers and repeaters are placed at drive 8, which sets the strips' rows, and are taken to
+# drive 4 in place once the tree is built. The wire's own resistance sets most of each hop's slew, and drive 4
+# takes half the internal power of drive 8 on a bus that toggles with the CPU's traffic. The tree builder weighs
+# the data paths, so sizing them before it would give another tree.
+set bus_cells {}
+foreach inst [$block getInsts] {
+    if {![regexp {^cpu_(sb|nb)_in_repeater_\d+_(\d+)$} [$inst getName] -> bus stop]} {
+        continue
+    }
+    lappend bus_cells $inst
+    if {$stop == 1} {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "post_cts.tcl: [$inst getName] has no driver"
+        }
+        lappend bus_cells [$driver getInst]
+    }
+}
+if {![llength $bus_cells]} {
+    error "post_cts.tcl: no CPU bus repeater found"
+}
+foreach inst $bus_cells {
+    set name [regsub {x8_ASAP7} [[$inst getMaster] getName] {x4_ASAP7}]
+    set master [[ord::get_db] findMaster $name]
+    if {$name eq [[$inst getMaster] getName] || $master eq "NULL"} {
+        error "post_cts.tcl: no drive 4 cell for [$inst getName]"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+}
+puts "otr_top: [llength $bus_cells] CPU bus drivers and repeaters taken to drive 4"
+
 # TIMING REPAIR
 # The port budgets count from the built tree's mean arrival, and the scan swap replaced flops that the first
 # reading of the constraints named, so the constraints are read again now that the tree is there.
