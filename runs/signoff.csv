@@ -27,17 +27,17 @@ otr_top,bench_read_beats_per_cycle,0.999
 otr_top,bench_release_latency_max_cycles,6
 otr_top,bench_request_latency_max_cycles,6
 otr_top,bench_write_beats_per_cycle,1
-otr_top,cell_area_um2,14263.6
+otr_top,cell_area_um2,14030.9
 otr_top,core_area_um2,107613
 otr_top,die_area_um2,108984
 otr_top,die_aspect,1.59876
 otr_top,excepted_endpoints,280
 otr_top,exceptions,16
-otr_top,hold_slack_ns,0.004478
+otr_top,hold_slack_ns,0.005586
 otr_top,max_delays_ns,0.909
 otr_top,period_ns,0.909
-otr_top,power_mw,202.696
-otr_top,setup_slack_ns,0.028724
+otr_top,power_mw,200.891
+otr_top,setup_slack_ns,0.030653
 otr_top,synth_cells,55224
 otr_top,timed_endpoints,100372
-otr_top,wire_length_um,1.63553e+06
+otr_top,wire_length_um,1.63563e+06
