@@ -446,15 +446,16 @@ compare the committed copy with the one just built. The cluster and the controll
 side must place their own pins in the same order.
 
 No cell can stand over a bank, so each bit's wire runs on M7 over its bank column,
-about 390 um from strip to strip. The first flop drives it through a drive-8 inverter
-beside it, and a BUFx8 repeater per bit stands in each of the three channels between
-the banks, under the bit's pin (``flow/otr_top/cpu_stages.tcl``). The log of the
+about 390 um from strip to strip. The first flop drives it through a drive-4 inverter
+beside it, and a BUFx4 repeater per bit stands in each of the three channels between
+the banks, under the bit's pin (``flow/otr_top/cpu_stages.tcl``, which places them at
+drive 8, and ``post_cts.tcl``, which takes them to drive 4). The log of the
 tap-cell step (``2_3_floorplan_tapcell.log``) places them in the channels from y =
 304.956, 203.772 and 104.508 um, 4,800 cells in all with the flops and wire drivers.
-The hops are about 107, 100, 100 and 107 um, with a worst slew of 137 ps at SS by the
+The hops are about 107, 100, 100 and 107 um, with a worst slew of 165 ps at SS by the
 specification's estimate with the worst extraction (section CPU pass-through wires,
 Repeater placement), against the library's 320 ps. The repeaters change neither the
-pins nor the latency. In the top's whole run no pin had more than 180 ps of slew at SS
+pins nor the latency. In the top's whole run no pin had more than 183.6 ps of slew at SS
 (``timing/func/SS/max_slew.rpt``), so every CPU wire meets the limit.
 
 Duties of the neighbours

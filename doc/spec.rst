@@ -772,9 +772,11 @@ Each bit of the two CPU buses passes exactly two flops on ``clk``, one in the st
 each edge, at a fixed two cycles. Between them the bit crosses the die on M7 over its
 bank column, about 390 um from strip to strip. No cell can stand over a bank, so the
 only places for a repeater are the three channels between the banks. We cut each bit's
-wire into hops with BUFx8 repeaters in those channels, so that the slew at the far end
+wire into hops with repeaters in those channels, so that the slew at the far end
 of every hop stays well under the library's 320 ps limit at SS. The repeaters are plain
 buffers, so the function, the pin order and the two-cycle latency do not change.
+The wire drivers and repeaters are placed at drive 8 and taken to drive 4 once the
+clock tree is built (section Power of the CPU bus, below).
 
 Wire and driver figures
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -794,9 +796,15 @@ timer counts to ground. We design with the worst extracted figures.
    * - INVx8, the wire driver beside the first flop
      - 818 ohm
      - 4.27 fF
-   * - BUFx8, the repeater
+   * - BUFx8, the repeater as placed
      - 840 ohm
      - 0.80 fF
+   * - INVx4, the wire driver as built
+     - 1,628 ohm
+     - 2.17 fF
+   * - BUFx4, the repeater as built
+     - 1,623 ohm
+     - 0.51 fF
    * - BUFx12
      - 577 ohm
      - 1.12 fF
@@ -823,26 +831,32 @@ applied to both *r* and *c*.
    :header-rows: 1
 
    * - hop
+     - BUFx4, worst extraction
      - BUFx8, worst extraction
      - BUFx12, worst extraction
      - BUFx8, kit estimate
    * - 75 um
+     - 101 ps
      - 75 ps
      - 68 ps
      - 46 ps
    * - 100 um
+     - 145 ps
      - 115 ps
      - 108 ps
      - 66 ps
    * - 125 um
+     - 200 ps
      - 168 ps
      - 160 ps
      - 93 ps
    * - 150 um
+     - 265 ps
      - 232 ps
      - 224 ps
      - 126 ps
    * - 192 um
+     - 401 ps
      - 367 ps
      - 359 ps
      - 196 ps
@@ -850,7 +864,8 @@ applied to both *r* and *c*.
 The wire term grows with *L*\ :sup:`2` and dominates beyond about 80 um, so a
 stronger driver gains little (BUFx12 is 8 ps better at 192 um), and the number of hops
 is what matters. With the worst extraction and the derate, a BUFx8 reaches 305 ps
-(320 ps less 5%) at 174 um. We set the longest hop to 130 um, where it gives 180 ps.
+(320 ps less 5%) at 174 um and a BUFx4 at 164 um. We set the longest hop to 130 um,
+where a BUFx4 gives 212 ps (180 ps at drive 8).
 At 130 um the capacitance would have to reach 0.46 fF/um, 1.7 times the worst
 extracted, before the limit is reached. The fast and typical corners have the same
 limit and faster cells, so the slow corner sets the length, in both modes.
@@ -874,7 +889,7 @@ leaves a hop of 193 um as well, so every bit gets three repeaters, one in each c
      - 126 ps
    * - banks 89 x 91 um
      - about 107, 100, 100 and 107 um
-     - 137 ps
+     - 137 ps at drive 8, 165 ps at drive 4
 
 * The repeaters stand in the middle rows of each channel, under their bit's pin, in as
   many rows as the densest run of 32 pins needs plus three, as the stage flops do.
@@ -887,6 +902,24 @@ leaves a hop of 193 um as well, so every bit gets three repeaters, one in each c
   hop's net, so repair neither moves, resizes nor buffers them.
 * The positions follow from the channels of the floorplan and the pins, which are
   found by name, so the same placement serves a new bank outline.
+
+Power of the CPU bus
+^^^^^^^^^^^^^^^^^^^^
+
+The workload drives the CPU bus with the cluster's traffic, and at drive 8 its 800 wire
+drivers and 2,400 repeaters drew 9.2 mW at TT, a fifth of the top's own power, 2.5 mW
+of it inside the cells. A hop's slew is set mostly by its wire, and the path between
+the two stages has about 390 ps of setup slack at SS, so drive 4 costs little that
+matters: about 25 ps more slew on the longest hop and some 20 ps more delay a hop.
+It halves each cell's internal energy, and the wire driver's smaller input takes load
+off the first flop.
+
+The cells are placed at drive 8, which sizes the rows of the strips and channels, and
+are taken to drive 4 in place once the clock tree is built (``post_cts.tcl``). The tree
+builder weighs the data paths, so the same change made before it gave other trees,
+later by up to 35 ps at the strips, whose routed hold then took 1,527 and 1,786 hold
+buffers in two runs. Run 10 of the run record *Top: clock schedule and hold repair*
+gives the figures.
 
 Power grid
 ~~~~~~~~~~
@@ -1245,7 +1278,7 @@ project's clock arrival check.
 Hold repair
 ^^^^^^^^^^^
 
-Hold is repaired at both corners after the tree, to 6 ps of slack beyond the
+Hold is repaired at both corners after the tree, to 8 ps of slack beyond the
 8 ps of uncertainty on the placement estimate. After global routing only misses
 of over 30 ps are mended, and on the routed top, with extracted parasitics, every
 end under 5 ps is mended to 5 ps. The estimates before routing put the clock at
@@ -1254,9 +1287,14 @@ placement estimate and 36 ps on the global routes at a CPU input), so a repair
 to the full margin there pads ends that meet hold once routed. The aim is 5 ps at
 sign-off and in flat timing, not zero. Flat timing counts the port budgets from
 the mean of all registers, the banks' included, which read up to 4 ps earlier at
-FF than the top's own in release 1.1, and a repair to zero left +2.7 ps there. On
-the current layout flat timing reads +5.2 ps and the top's own run +4.5 ps, at a scan
-input that the routed top's extraction read 0.7 ps better than sign-off does.
+FF than the top's own in release 1.1, and a repair to zero left +2.7 ps there.
+With 6 ps after the tree, the routed top's own extraction read the worst end at
++5.2 ps, so the repair on the routed top did not run, and sign-off read the same
+scan input at +4.5 ps. The repair after the tree therefore keeps 3 ps more than the
+5 ps aim, which costs a few buffers at the tree stage and none on the routed top.
+On the release 1.2 layout the routed top's extraction reads hold at +7.6 ps, the
+top's own run +5.6 ps (at an APB data input, +6.8 ps on ``clk`` paths) and flat
+timing +7.6 ps.
 
 
 Bank port budgets
@@ -1410,6 +1448,20 @@ time that the outside may ask past the mean edge. The bank's constraints set
 these figures as input and output delays, and its sign-off configuration holds
 them as the port budgets. Flat timing judges every bank pin of every placement
 against them, setup and hold, in both modes at SS and FF.
+
+The top's constraints carry no bank budget, so repair in the top sees only the
+path's whole slack. A path out of a bank can therefore keep its slack and still
+take more than its share outside, as the valids into the taps' clock gates can,
+whose logic repair leaves alone once they meet timing. Before the final report the
+routed top measures every bank output as flat timing does
+(``flow/otr_top/bank_budgets.tcl``), taking the bank's mean clock as its clock
+pin's arrival plus the middle of the view's shortest and longest clock tree path,
+which reads about 10 ps later than flat timing's mean and so errs on the safe side.
+Where an output's share exceeds its budget, the top's RVT cells on its worst paths
+are swapped to LVT in place. The swap keeps every footprint and pin, so no wire is
+routed again. On the release 1.2 layout one output was over, bank 3's
+``b_rsp_valid`` at 607 ps against 580 ps (596.8 ps by flat timing), and 29 cells
+swapped took its path's setup slack at SS from 115 to 190 ps.
 
 Verification
 ------------

@@ -260,11 +260,38 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - not recorded
      - 0; drop 1.80%
      - 14,264
+   * - otr_top
+     - hold repaired to 8 ps after the tree (``otr_top_clock_schedule.rst``, run 9)
+     - GDS, partial sign-off
+     - +33.3 (flow), sign-off +33.1
+     - 0
+     - sign-off +6.8 (911 hold buffers)
+     - not recorded
+     - not run
+     - not recorded
+   * - otr_top
+     - CPU bus at drive 4 after the tree (``otr_top_clock_schedule.rst``, run 10, commit 5625bd8), clean ``make signoff``
+     - GDS, sign-off
+     - +30.5 (flow), sign-off +30.7
+     - 0
+     - sign-off +5.6 (915 hold buffers); flat timing: 1 bank pin over its budget
+     - not recorded
+     - 0; drop 1.80%
+     - 14,031
+   * - otr_top
+     - bank output budgets mended on the routed top (``otr_top_clock_schedule.rst``, run 11, commit 49ba134), release run (``release.rst``)
+     - GDS, sign-off
+     - +30.5 (flow), sign-off +30.7
+     - 0
+     - sign-off +5.6 (915 hold buffers); flat timing +7.6, 0 bank pins outside
+     - not recorded
+     - 0; drop 1.80%
+     - 14,031
 
 Pictures
 --------
 
-``make pictures`` drew each routed level of commits ef0cc7d (top) and f225384 (bank) from its final DEF into ``build/pictures``
+``make pictures`` drew each routed level of commits 5625bd8 (top) and f225384 (bank) from its final DEF into ``build/pictures``
 (``scripts/unit_picture.py``). The placed standard cells are coloured by unit, the macros
 and banks are grey with their names, and the power grid, fillers, decaps and taps are left
 out. Registers keep their hierarchical names through synthesis, so they give their unit

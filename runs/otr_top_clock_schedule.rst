@@ -89,6 +89,80 @@ Runs
    sign-off (``--only slack``) setup read +28.7 ps and hold +4.5 ps at FF, the worst hold at a
    scan input of the arbiter's write response buffers, 0.7 ps under what the routed top's own
    extraction gave (+5.2 ps), so the final hold repair, which aims at 5 ps, did not run.
+9. Hold repaired to 8 ps after the tree, 3 ps over the aim on the routed top, for the
+   0.7 ps by which the routed top's extraction had read hold better than sign-off. The
+   tree was the same as run 8's, the routed top's extraction read hold at +7.7 ps and the
+   final repair did not run. 911 hold buffers; at sign-off (``--only slack``) setup +33.1 ps
+   and hold +6.8 ps at FF; power 202.6 mW (``--only power``).
+10. The CPU bus's wire drivers and repeaters taken from drive 8 to drive 4 once the tree is
+    built (``post_cts.tcl``, commit 5625bd8), on run 9's layout. The tree and the hold
+    repair after it came out as in run 9 (1,365 clock buffers, 915 hold buffers). The
+    path between the CPU stages kept 313 ps of setup slack at SS (392 ps at drive 8); at
+    sign-off (``--only slack,electrical``) setup read +33.1 ps and hold +6.8 ps, the
+    largest slew at SS 184 ps (a repair buffer), and the power 200.9 mW.
+11. ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 5625bd8 passed both
+    whole runs (top: setup +30.7 ps, hold +5.6 ps at an APB data input, power 200.89 mW)
+    and every check but one::
+
+        flat_timing: func slow: gen_bank[3].gen_present.u_bank/b_rsp_valid: outside takes 0.5968 ns of the cycle, budget 0.580
+        flat_timing: budget FAIL, 1 bank pins outside their windows in func slow, func fast, shift slow, shift fast
+
+    The path runs from the bank's ``b_rsp_valid`` through the pair 1 tap's arbitration into
+    the enable of a B merge entry's clock gate, which is clocked about 100 ps before the
+    registers. It met timing with 115 ps, so repair had left its logic as synthesis and
+    placement gave it, mostly RVT, where run 8's repair had given it other logic, mostly LVT (outside 521 ps). Banks 2
+    and 7 read 555 and 540 ps there. The top's constraints carry no bank budget, so the
+    routed top now measures each bank output as flat timing does before the final report
+    and swaps the RVT cells on the worst paths of any output over its budget to LVT
+    (``bank_budgets.tcl``, commit 49ba134): 29 cells, and the path's slack rose to 190 ps.
+
+Power
+-----
+
+The power of run 8 was traced against release 1.1's layout, rebuilt from commit 5c6aa5c
+(the same DEF as release 1.1) and run through the same power check (``--only power``,
+201.55 mW). The check writes each instance's power, summed here by kind at TT on the
+workload, with each bank at the same 19.47 mW (mW)::
+
+    kind                            release 1.1    run 8 (1.2)   run 9         run 10
+    clock buffers                    5.90 (1,032)   7.38 (1,393)  7.38 (1,393)  7.38 (1,393)
+    registers                       14.71          14.81         14.78         14.55
+    CPU bus drivers and repeaters    9.28           9.25          9.29          7.73
+    repair buffers                   8.36           8.53          8.48          8.51
+    port buffers, other delay cells  2.88           2.85          2.85          2.86
+    hold buffers                     0.60 (3,507)   0.17 (908)    0.17 (911)    0.17 (915)
+    other logic                      2.81           2.72          2.70          2.71
+    clock gates, quota table         0.23           0.23          0.23          0.23
+    top's own, sum                  44.77          45.92         45.86         44.12
+    sign-off's total                201.55         202.70        202.64        200.89
+
+The clock schedule cost the tree 361 buffers and 1.5 mW, three times the 0.43 mW that it
+saved in hold buffers. The tree builder makes a lead shorter than a buffer's delay from the
+loads of its leaves, as its own warning says, so it split the scheduled registers' clusters:
+1,125 leaf buffers on ``clk`` against 850, and 20.7 registers on a BUFx12f leaf against 28.0.
+
+Four changes to the tree were tried on run 9's placement to win that back, at four or six
+threads, so their trees are not the ones that the flow's eight threads would build and
+the figures are a guide only:
+
+* More buffer sizes for the builder (BUFx6f to BUFx16f, as that warning asks): 2,127 clock
+  buffers, 1,563 leaves, and 975 hold buffers more on the routed top, where hold came out
+  at +2.0 ps.
+* No lead for the CPU bus (AXI data inputs only): 1,275 clock buffers, but 1,586 hold
+  buffers, 528 of them on the routed top.
+* Leaf clusters capped at 30 registers: 1,484 clock buffers, a larger tree.
+* A slew aim of 60 ps at SS (typical 41.5 ps against the kit's 60): 1,262 clock buffers,
+  1,046 hold buffers, and 202.7 mW. The registers' clock energy in the kit's tables is
+  flat from 20 to 80 ps of slew, but larger leaves drive more wire.
+
+None gave back the power, so the tree stayed as in run 8. The CPU bus was the other large
+item: at drive 8 its 800 wire drivers and 2,400 repeaters drew 9.3 mW, 2.5 mW of it
+inside the cells, and a hop's slew is set mostly by its wire. Sized to drive 4 when the
+stage cells are placed, the bus changed the placement, and the tree came out 35 ps later
+at the strips with 1,527 hold buffers; sized before the tree, on the same placement, the
+tree differed too (the builder weighs the data paths) and took 1,786. Sized after the
+tree (run 10), the tree and hold repair stayed as they were and the bus drew 7.7 mW, and
+the registers that drive it 0.2 mW less.
 
 After
 -----
@@ -103,43 +177,50 @@ other names are HB cells that the hold repair did not insert, such as port buffe
      - release 1.1
      - run 7
      - run 8
+     - run 11
    * - port registers
      - 2,907
      - 829 (802 at the CPU bus)
      - 791 (758 at the CPU bus)
+     - 802 (773 at the CPU bus)
    * - scan inputs
      - 568
      - 89
      - 89
+     - 83
    * - register file (quota SRAM)
      - 20
      - 30
      - 27
+     - 29
    * - register to register
      - 12
+     - 1
      - 1
      - 1
    * - total hold buffers
      - 3,507
      - 949
      - 908
+     - 915
    * - delay cells under other names
      - 1,758
      - 2,069 (1,519 port buffers of data inputs)
      - 2,040 (1,519 port buffers of data inputs)
+     - 2,026 (1,519 port buffers of data inputs)
 
-``make clock-schedule`` on run 8 (ps)::
+``make clock-schedule`` on run 10, whose tree run 11 keeps (ps)::
 
     group                              pins   SS mean     min     max   FF mean     min     max
-    upstream AXI inputs (north)         995     -14.5   -22.4    +8.5     -11.2   -19.7    +6.8
-    memory-side inputs (south)          297     -17.9   -28.6    +4.7     -12.1   -20.4    +6.5
-    CPU stage, north, inputs            400     -19.4   -22.3   -15.7     -11.3   -14.6    -7.5
-    CPU stage, south, inputs            400     -17.7   -20.5   -15.9      -2.7    -5.4    -1.2
-    pair taps, pair 0                  2924      +2.1    -7.4    +7.6      -0.7    -7.3    +4.9
-    rest of the spine                  7572      +1.7   -10.6   +12.2      +1.6    -8.5   +10.1
+    upstream AXI inputs (north)         995     -14.6   -21.0   +10.3     -11.3   -19.5    +8.7
+    memory-side inputs (south)          297     -18.3   -29.0    +3.4     -12.5   -20.9    +5.4
+    CPU stage, north, inputs            400     -19.1   -22.0   -15.3     -10.8   -13.9    -7.1
+    CPU stage, south, inputs            400     -18.2   -20.8   -16.1      -3.1    -5.9    -1.3
+    pair taps, pair 0                  2924      +2.7    -6.4    +7.2      -0.4    -6.2    +3.7
+    rest of the spine                  7572      +1.4   -10.7   +12.4      +1.3    -8.7   +10.1
     clock_arrival: PASS
 
-The CPU bus's 758 buffers are the limit of this count. Its first stages stand beside their
+The CPU bus's 773 buffers are the limit of this count. Its first stages stand beside their
 pins, and behind an HB4 they meet hold by -5 to +15 ps once routed, about half of them under
 the 5 ps aim. At the tree stage, where hold is repaired, the estimate reads the strips' clock
 17 ps later than extraction does, so every one of them took a cell. A larger lead there
@@ -149,14 +230,9 @@ cells than it saved (run 4).
 Missed and not checked
 ----------------------
 
-* Hold at FF in the top's own timing is +4.5 ps on run 8, under the 5 ps aimed at. The
-  routed top's repair judges hold on the flow's extraction, which read that scan input
-  0.7 ps better than sign-off. A repair margin of 8 ps after the tree took the flow's
-  worst hold to +7.7 ps with three more buffers at the tree stage, but that layout came too
-  late to be signed off, its sign-off figures were not obtained, and it is not in the
-  project.
-* The top's power at TT on the workload is 202.7 mW against release 1.1's 201.5 mW, with
-  the same 19.47 mW for each bank. The hold and port buffers together draw 0.65 mW of the
-  top's own 45.8 mW, and the clock tree 7.5 mW. The increase was not traced to its cells.
-* Flat timing was run on run 7 (setup +36.9 ps, hold +7.0 ps, 0 bank pins outside their
-  windows); on run 8 it is part of the release's ``make signoff`` (``release.rst``).
+* The tree experiments in section Power ran at four or six threads, and their figures are
+  not those that an eight-thread run would give.
+* The power gained over release 1.1 is 0.66 mW (0.3%), all of it from the CPU bus. The clock
+  schedule's cost in the tree (1.5 mW) stands.
+* Flat timing, the drop and the whole sign-off of run 11 are in the release's records
+  (``release.rst``).

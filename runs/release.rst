@@ -4,10 +4,115 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is built from commit 00d5de6. Its RTL, constraints and bank layout are those
+Release 1.2 is built from commit 49ba134. Its RTL, constraints and bank layout are those
 of release 1.1, apart from the bank's RTL assertions, which are checked from the first
-reset cycle on and synthesize to the same netlist. The top's clock tree and hold repair
-changed (*Top: clock schedule and hold repair*).
+reset cycle on and synthesize to the same netlist. The top's clock tree, hold repair and
+CPU bus drive changed, and the routed top mends its bank output budgets (*Top: clock
+schedule and hold repair*, runs 8 to 11). A first build from commit 00d5de6 missed the
+top's hold and power targets; its runs follow under Release 1.2, first build.
+
+Clean sign-off with the record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit 49ba134 in a folder of its own, built with ``env -i`` (no
+``FLOW_HOME``) and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--record``: both levels
+from synthesis to GDS in 6 minutes, with the same final DEF as ``build/`` at both levels,
+then the whole sign-off at the bank (4.5 minutes) and at the top (46 minutes), each into
+its own folder, the drop split and the project's checks. It took 4,933 s (82 minutes) and ended with
+exit 0::
+
+    SIGNOFF PASS otr_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS otr_top: 30 passed; not applicable: frozen, antenna, faults, record
+    check_ir_split: VDD bank 0.44 % + top 1.80 % = 2.24 % (at most 3.0 %) PASS
+    check_ir_split: VSS bank 0.58 % + top 1.80 % = 2.38 % (at most 3.0 %) PASS
+    check_floorplan otr_bank: PASS (0 misses)
+    check_floorplan otr_top: PASS (0 misses)
+    check_flow: PASS, otr_bank
+    check_flow: PASS, otr_top
+    Verdict: EQUIVALENT (exit 0)          (both levels' routed netlists)
+    clock_arrival: PASS
+    flat_timing: slack PASS, worst setup 0.0399 ns, worst hold 0.0076 ns
+    flat_timing: budget PASS, 0 bank pins outside their windows in func slow, func fast, shift slow, shift fast
+
+with each bad case failing as it must. Lines of the top's run::
+
+    PASS  bench        16 of 16 items passed, 108 s
+    PASS  slack        42 of 42 items passed, 328 s
+    PASS  gatesim      24 of 24 items passed, 543 s
+    PASS  power        4 of 4 items passed, 764 s
+            note: each otr_bank counts with the 19.47 mW of its own run
+    PASS  ir           2 of 2 items passed, 994 s
+    PASS  mutants      2 of 2 items passed, 1316 s
+    PASS  drc          3 of 3 items passed, 1687 s
+    PASS  clocks       16 of 16 items passed, 2777 s
+    PASS  sdc          23 of 23 items passed, 2784 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS otr_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - top
+   * - setup slack, ``func`` SS
+     - +27.8 ps
+     - +30.7 ps (est.)
+   * - hold slack, FF
+     - +13.6 ps
+     - +5.6 ps (est.), an APB data input into the quota block's limit register; +6.8 ps on ``clk`` paths
+   * - port registers from the mean clock arrival (limit 45.5 ps)
+     - 
+     - 28.8 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 
+     - 40.0 ps
+   * - static drop VDD, VSS
+     - 0.44%, 0.58%
+     - 1.80%, 1.80% (est.)
+   * - power at TT on the workload
+     - 19.47 mW (est.)
+     - 200.9 mW (est.), 7.5 mW of it in the clock tree
+   * - cell area
+     - 3,051 um\ :sup:`2`
+     - 14,031 um\ :sup:`2`
+   * - lines, branches
+     - 100%, 97.5%
+     - 99.9%, 98.6%
+   * - mutants, all / control
+     - 86.7% / 95%
+     - 90% / 85%
+
+``make handoff`` then ran in the same clone in 51 s and wrote the views of both levels
+into ``build/handoff``; the top's CPU bus pin order equals the committed one.
+
+Release runs
+~~~~~~~~~~~~
+
+With the record renewed from those runs (``runs/signoff.csv``, commit a62b6c6), both levels
+were taken through ``signoff run signoff/NAME.toml --release`` on the same layouts in
+``build/``, which equal the clone's byte for byte, one at a time, each with its own
+``--out``. The bank's (``build/signoff/otr_bank.release_final``, 4.5 minutes, run while the
+clone built its layouts, since the bank's layout and record were unchanged)::
+
+    PASS  slack        36 of 36 items passed, 65 s
+    PASS  ir           2 of 2 items passed, 254 s
+    PASS  mutants      2 of 2 items passed, 265 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS otr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's first release run was ended by the out-of-memory killer five minutes in, while
+the clone's flat timing and checks ran beside it; it was started again alone, with the
+same command line and folder. The top's release run (``build/signoff/otr_top.release_final``)
+is open.
+
+Release 1.2, first build
+------------------------
+
+The first build of release 1.2, from commit 00d5de6, had the clock schedule, scan order,
+hold repair to 6 ps after the tree and the clock buffers kept off the strips' outer rows,
+with the CPU bus at drive 8. It was signed off at both levels, with the top's hold at FF
+(+4.5 ps) and power (202.7 mW) short of the release's targets.
 
 Clean sign-off with the record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
