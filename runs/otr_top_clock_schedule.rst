@@ -110,11 +110,14 @@ Runs
     The path runs from the bank's ``b_rsp_valid`` through the pair 1 tap's arbitration into
     the enable of a B merge entry's clock gate, which is clocked about 100 ps before the
     registers. It met timing with 115 ps, so repair had left its logic as synthesis and
-    placement gave it, mostly RVT, where run 8's repair had given it other logic, mostly LVT (outside 521 ps). Banks 2
-    and 7 read 555 and 540 ps there. The top's constraints carry no bank budget, so the
-    routed top now measures each bank output as flat timing does before the final report
-    and swaps the RVT cells on the worst paths of any output over its budget to LVT
-    (``bank_budgets.tcl``, commit 49ba134): 29 cells, and the path's slack rose to 190 ps.
+    placement gave it, mostly RVT, where run 8's repair had given it other logic, mostly
+    LVT (outside 521 ps). Banks 2 and 7 read 555 and 540 ps there. The top's constraints
+    carry no bank budget, so the routed top now measures each bank output as flat timing
+    does before the final report and swaps the RVT cells on the worst paths of any output
+    over its budget to LVT (``bank_budgets.tcl``, commit 49ba134): 29 cells, and the path's
+    slack rose to 190 ps. Flat timing then read bank 3's ``b_rsp_valid`` at 516 ps, and a
+    clean ``make signoff`` of commit 49ba134 passed every check (``release.rst``), with the
+    top's setup, hold and power as in the clean run of commit 5625bd8.
 
 Power
 -----

@@ -103,8 +103,19 @@ clone built its layouts, since the bank's layout and record were unchanged)::
 
 The top's first release run was ended by the out-of-memory killer five minutes in, while
 the clone's flat timing and checks ran beside it; it was started again alone, with the
-same command line and folder. The top's release run (``build/signoff/otr_top.release_final``)
-is open.
+same command line and folder. The top's (``build/signoff/otr_top.release_final``, 48 minutes)::
+
+    PASS  slack        42 of 42 items passed, 347 s
+    PASS  power        4 of 4 items passed, 718 s
+    PASS  ir           2 of 2 items passed, 963 s
+    PASS  drc          3 of 3 items passed, 1656 s
+    PASS  clocks       16 of 16 items passed, 2857 s
+    PASS  sdc          23 of 23 items passed, 2865 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS otr_top: 31 passed; not applicable: frozen, antenna, faults
+
+Both levels are signed off under the release bars, with the figures above.
 
 Release 1.2, first build
 ------------------------

@@ -28,8 +28,9 @@ gave SIGNOFF PASS at `otr_bank` (28 passed) and at `otr_top` (30 passed), and ev
 project check passed: the drop split, the floorplan rules, the routed-flow check, the
 equivalence of both routed netlists with their RTL, the clock schedule, the four-state run,
 scan shift, SLVT share, latency per bank and flat timing, with every bad case failing as it
-must. `signoff/pending` is empty. The runs renewed `runs/signoff.csv`. With `--release` on the same layouts, the bank gave
-SIGNOFF PASS (29 passed, the record check passing); the top's release run is open.
+must. `signoff/pending` is empty. The runs renewed `runs/signoff.csv`. Runs with `--release` on the same layouts then gave
+SIGNOFF PASS at `otr_bank` (29 passed) and `otr_top` (31 passed), with the record check
+passing at both.
 `make handoff` ran in the clean clone in 51 s. A first build of this release (commit 00d5de6) missed the top's hold
 and power targets; the run record *Top: clock schedule and hold repair* gives both builds.
 
@@ -80,7 +81,7 @@ release runs in *Releases*, section Release 1.2, both in `runs/`.
 | bank pins outside their windows | 0 | 0 | 0, both modes, SS and FF, every bank | flat timing |
 | CPU bus | two cycles, slew within 320 ps | two cycles, 176.5 ps | two cycles, at most 183.6 ps anywhere | top's bench, top's whole run |
 | SLVT share | at most 25% | 0% | 0% at both levels | `check_slvt.py` |
-| sign-off | SIGNOFF PASS at both levels | PASS, PASS | PASS, PASS (bank also with `--release`) | clean clone, release runs |
+| sign-off | SIGNOFF PASS at both levels | PASS, PASS | PASS, PASS (also with `--release`) | clean clone, release runs |
 
 Figures marked (est.) rest on the register files' typical-only timing view or on the
 specification's power estimates for them, and are estimates.
