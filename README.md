@@ -31,7 +31,8 @@ scan shift, SLVT share, latency per bank and flat timing, with every bad case fa
 must. `signoff/pending` is empty. The runs renewed `runs/signoff.csv`. Runs with `--release` on the same layouts then gave
 SIGNOFF PASS at `otr_bank` (29 passed) and `otr_top` (31 passed), with the record check
 passing at both.
-`make handoff` ran in the clean clone in 51 s. A first build of this release (commit 00d5de6) missed the top's hold
+`make handoff` ran in the clean clone in 51 s. The commits after 49ba134 add records and
+documents only. A first build of this release (commit 00d5de6) missed the top's hold
 and power targets; the run record *Top: clock schedule and hold repair* gives both builds.
 
 What changed in the top:
