@@ -130,8 +130,8 @@ levels, takes both levels through routing to GDS (the bank first,
 since the top places its views), runs the early sign-off on each placed level, the
 floorplan rules, the routed-flow check against the pending list, the equivalence of each
 routed netlist with its RTL, the top's clock schedule, and the project's own checks
-(four-state run, scan shift, SLVT share, latency per bank). A clean run with an empty HOME took 34 minutes on this
-15-core machine at commit e753ba5. Other targets:
+(four-state run, scan shift, SLVT share, latency per bank). A clean run of `.ci/run` with an empty HOME took 27 minutes on this
+15-core machine at commit 660b362. Other targets:
 
 | target | what it does |
 |---|---|
