@@ -2,8 +2,8 @@ LEVELS := otr_bank otr_top
 FLOW := $(MAKE) --no-print-directory -f tools/flow.mk
 SIGNOFF := signoff
 
-.PHONY: all test model function layout early floorplan-check flow-check equivalence checks clock-schedule bench \
-  mutants flat-timing signoff handoff $(LEVELS) clean
+.PHONY: all test model function apb-crossing layout early floorplan-check flow-check equivalence checks clock-schedule \
+  bench mutants flat-timing signoff handoff $(LEVELS) clean
 
 all: layout
 
@@ -22,7 +22,7 @@ test: function layout early floorplan-check flow-check equivalence clock-schedul
 # FUNCTION
 # Each level has its own bench: the bank's at its own ports, the top's with all eight
 # banks where they stand. Coverage runs from the RTL freeze on.
-function:
+function: apb-crossing
 	$(SIGNOFF) run signoff/otr_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/otr_bank.function
 	$(SIGNOFF) run signoff/otr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/otr_top.function
 
@@ -31,6 +31,26 @@ bench:
 
 mutants:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only mutants --out build/signoff/$(level).mutants && ) true
+
+# APB CROSSING
+# The APB block alone, with the core reset landing near the edge at which the APB side
+# takes the result registers, over a sweep of pclk phases. APB_CROSSING_RTL names
+# another RTL folder.
+APB_CROSSING := build/apb_crossing
+APB_CROSSING_RTL ?= rtl
+APB_CROSSING_SOURCES := $(addprefix $(abspath $(APB_CROSSING_RTL))/,otr_sync.sv otr_reset_sync.sv otr_clock_gate.sv \
+  otr_apb_block.sv) $(abspath tb/otr_apb_crossing_tb.sv)
+APB_CROSSING_CELLS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+apb-crossing:
+	mkdir -p $(APB_CROSSING)
+	printf '%s\n' $(APB_CROSSING_SOURCES) > $(APB_CROSSING)/sources.f
+	printf '%s\n' $(APB_CROSSING_CELLS) > $(APB_CROSSING)/library.f
+	status=0; \
+	tools/sim.sh $(APB_CROSSING)/run.log 300 otr_apb_crossing_tb $(APB_CROSSING)/sources.f $(APB_CROSSING)/library.f \
+	  || status=$$?; \
+	grep -E '^(SUMMARY|BENCH)' $(APB_CROSSING)/run.log; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(APB_CROSSING)/run.log
 
 # ORDERING MODELS
 # Run outside CI: they need the Murphi model checker from the distribution.
