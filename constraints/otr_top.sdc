@@ -165,14 +165,15 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to $core_copy
 set_false_path -hold -from [get_clocks pclk] -to $core_copy
 
 # CORE TO APB
-# The acknowledge and core ready levels enter the APB side through the synchronizers u_sync_acknowledge and
-# u_sync_core_ready, bounded to one core period.
-set apb_sync [get_cells {u_apb_block.u_sync_acknowledge.stage* u_apb_block.u_sync_core_ready.stage*}]
+# The acknowledge, refusal and core ready levels enter the APB side through the synchronizers u_sync_acknowledge,
+# u_sync_refusal and u_sync_core_ready, bounded to one core period.
+set apb_sync [get_cells {u_apb_block.u_sync_acknowledge.stage* u_apb_block.u_sync_refusal.stage* u_apb_block.u_sync_core_ready.stage*}]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $apb_sync
 set_false_path -hold -from [get_clocks clk] -to $apb_sync
 
-# The result registers are loaded on the edge that raises the acknowledge and hold until the next request, and the
-# APB side reads them only once the synchronized acknowledge is high, at least one APB period later.
+# The result registers are loaded only on the edge that raises the acknowledge, never by a core reset or a refusal,
+# and hold until the next acknowledge, which needs a new request. The APB side reads them only once the synchronized
+# acknowledge is high, at least one APB period after the load.
 set apb_result [get_cells {u_apb_block.apb_prdata* u_apb_block.apb_error_q*}]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $apb_result
 set_false_path -hold -from [get_clocks clk] -to $apb_result

@@ -62,8 +62,10 @@ module otr_apb_block #(
   // CROSSINGS
   logic request;                   // pclk, level
   logic acknowledge;               // clk, level
+  logic refusal;                   // clk, level
   logic request_seen;
   logic acknowledge_seen;
+  logic refusal_seen;
   logic core_ready_seen;
 
   otr_sync u_sync_request (
@@ -78,6 +80,13 @@ module otr_apb_block #(
     .rst_n (presetn),
     .d     (acknowledge),
     .q     (acknowledge_seen)
+  );
+
+  otr_sync u_sync_refusal (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (refusal),
+    .q     (refusal_seen)
   );
 
   otr_sync u_sync_core_ready (
@@ -101,7 +110,7 @@ module otr_apb_block #(
   logic [26:0] apb_prdata_q;       // bits above 26 read 0
   logic        result_error;
 
-  assign hold_load = !apb_busy && apb_access && !apb_ready_q && !address_status && !transfer_refused && core_ready_seen && !acknowledge_seen;
+  assign hold_load = !apb_busy && apb_access && !apb_ready_q && !address_status && !transfer_refused && core_ready_seen && !acknowledge_seen && !refusal_seen;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
@@ -119,7 +128,7 @@ module otr_apb_block #(
           end else if (transfer_refused || !core_ready_seen) begin
             apb_ready_q <= 1'b1;
             apb_error_q <= 1'b1;
-          end else if (!acknowledge_seen) begin
+          end else if (!acknowledge_seen && !refusal_seen) begin
             apb_busy <= 1'b1;
             request <= 1'b1;
           end
@@ -129,6 +138,11 @@ module otr_apb_block #(
         request <= 1'b0;
         apb_ready_q <= 1'b1;
         apb_error_q <= result_error;
+      end else if (refusal_seen) begin
+        apb_busy <= 1'b0;
+        request <= 1'b0;
+        apb_ready_q <= 1'b1;
+        apb_error_q <= 1'b1;
       end
     end
   end
@@ -206,18 +220,12 @@ module otr_apb_block #(
 
   assign core_quota = (core_address[11:8] == 4'h1) || (core_address[11:8] == 4'h2);
 
-  // A request met in reset or in the sweep is answered with an error and no action.
+  // The result registers change only with an acknowledge that rises.
   always_comb begin
     result_load = 1'b0;
     result_data_next = '0;
     result_error_next = 1'b0;
     case (core_state)
-      CORE_IDLE: begin
-        if (request_seen && !core_ready) begin
-          result_load = 1'b1;
-          result_error_next = 1'b1;
-        end
-      end
       CORE_DECODE: begin
         if (!core_quota) begin
           result_load = 1'b1;
@@ -245,17 +253,21 @@ module otr_apb_block #(
     if (!rst_n) begin
       core_state <= CORE_IDLE;
       acknowledge <= 1'b0;
+      refusal <= 1'b0;
       quota_op_valid <= 1'b0;
     end else begin
       quota_op_valid <= 1'b0;
       case (core_state)
+        // A request met before the sweep has ended is refused on a level of its own, and the
+        // result registers are left alone. After a core reset the APB side may still be taking
+        // them on the acknowledge that it saw before the reset.
         CORE_IDLE: begin
           if (request_seen) begin
             if (core_ready) begin
               core_state <= CORE_DECODE;
             end else begin
               core_state <= CORE_ACK;
-              acknowledge <= 1'b1;
+              refusal <= 1'b1;
             end
           end
         end
@@ -278,6 +290,7 @@ module otr_apb_block #(
           if (!request_seen) begin
             core_state <= CORE_IDLE;
             acknowledge <= 1'b0;
+            refusal <= 1'b0;
           end
         end
       endcase
@@ -302,7 +315,7 @@ module otr_apb_block #(
 
   otr_clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (result_load),
+    .enable    (result_load & rst_n),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );

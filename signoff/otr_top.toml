@@ -53,8 +53,8 @@ reason = "APB operation request, a level held until the acknowledge, into the co
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_block.acknowledge", "core_ready"]
-reason = "acknowledge level and core ready status into the APB side through u_sync_acknowledge and u_sync_core_ready"
+from = ["u_apb_block.acknowledge", "u_apb_block.refusal", "core_ready"]
+reason = "acknowledge and refusal levels and core ready status into the APB side through u_sync_acknowledge, u_sync_refusal and u_sync_core_ready"
 
 [[crossing]]
 scheme = "qualified"
@@ -64,7 +64,7 @@ reason = "operation held stable by the APB side while the request is high; the c
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_block.result_data", "u_apb_block.result_error"]
-reason = "result loaded with the acknowledge and held until the next request; read by the APB side after the synchronized acknowledge"
+reason = "result loaded only on the edge that raises the acknowledge, never by a reset or a refusal, and held until the next acknowledge, which needs a new request; read by the APB side after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
