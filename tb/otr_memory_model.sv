@@ -62,6 +62,7 @@ module otr_memory_model
   bit            b_current_stray;
   longint        now;
   bit            junk_shown;
+  int            release_edge;          // edges since rst_n rose while release strays are offered, -1 when idle
 
   initial begin
     m_axi_arready = 1'b0;
@@ -77,6 +78,7 @@ module otr_memory_model
     m_axi_bresp = '0;
     now = 0;
     junk_shown = 1'b0;
+    release_edge = -1;
     clear();
   end
 
@@ -157,6 +159,9 @@ module otr_memory_model
     response_job_t response;
     int            pick;
     int            burst;
+    bit            r_waiting;
+    bit            b_waiting;
+    bit            offer;
     now++;
     if (!rst_n) begin
       m_axi_arready <= mem_junk_in_reset ? chance(50) : 1'b0;
@@ -172,6 +177,45 @@ module otr_memory_model
       r_current_stray = 1'b0;
       b_current_stray = 1'b0;
       junk_shown = 1'b1;
+      release_edge = -1;
+      if (mem_release_stray_cycles > 0) begin
+        release_edge = 0;
+        mem_release_strays_busy = 1'b1;
+        release_stray_r_taken = 0;
+        release_stray_b_taken = 0;
+      end
+    end else if (release_edge >= 0) begin
+      // STRAYS FROM THE RELEASE
+      // A new R and B start on every other edge from the first one with rst_n high. The core's
+      // readies rise a few cycles later, so an offer is held until it is taken.
+      r_waiting = m_axi_rvalid && !m_axi_rready;
+      b_waiting = m_axi_bvalid && !m_axi_bready;
+      if (m_axi_rvalid && m_axi_rready)
+        release_stray_r_taken++;
+      if (m_axi_bvalid && m_axi_bready)
+        release_stray_b_taken++;
+      offer = release_edge % 2 == 0 && release_edge < mem_release_stray_cycles;
+      if (!r_waiting) begin
+        m_axi_rvalid <= offer;
+        m_axi_rid <= 9'(random32());
+        m_axi_rdata <= random_data();
+        m_axi_rresp <= stray_code();
+        m_axi_rlast <= 1'b1;
+      end
+      if (!b_waiting) begin
+        m_axi_bvalid <= offer;
+        m_axi_bid <= 9'(random32());
+        m_axi_bresp <= stray_code();
+      end
+      m_axi_arready <= 1'b0;
+      m_axi_awready <= 1'b0;
+      m_axi_wready <= 1'b0;
+      junk_shown = 1'b0;
+      release_edge++;
+      if (release_edge >= mem_release_stray_cycles && !r_waiting && !b_waiting && !offer) begin
+        release_edge = -1;
+        mem_release_strays_busy = 1'b0;
+      end
     end else if (junk_shown) begin
       // Junk from the reset leaves at the first edge after it
       m_axi_rvalid <= 1'b0;

@@ -1699,6 +1699,107 @@ module otr_tb;
     end_checks();
   endtask
 
+  // SINGLE ID
+  // Keeps requests of one ID queued, so that its valid never drops, for the given number of cycles.
+  task automatic offer_one_id(logic [10:0] id, bit write, logic [7:0] len, int cycles);
+    repeat (cycles) begin
+      while ((write ? upstream_aw_queue.size() : upstream_ar_queue.size()) < 4) begin
+        if (write)
+          push_write(make_request(id, len, 3'd5, BURST_INCR));
+        else
+          push_read(make_request(id, len, 3'd5, BURST_INCR));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // The rate of R beats or B at s_axi over 3,000 cycles, after 600 cycles of one ID's back-to-back requests
+  task automatic one_id_rate(logic [10:0] id, bit write, logic [7:0] len, string figure, string what);
+    longint start_cycle;
+    longint start_count;
+    real    rate;
+    string  unit;
+    int     gaps;
+    unit = write ? "B" : "R beats";
+    gaps = 0;
+    fork
+      offer_one_id(id, write, len, 3600);
+      begin
+        wait_cycles(600);
+        start_cycle = cycle;
+        start_count = write ? count_b : count_r;
+        repeat (3000) begin
+          @(posedge clk);
+          if (write ? !(s_axi_awvalid && s_axi_wvalid && s_axi_bready) : !(s_axi_arvalid && s_axi_rready))
+            gaps++;
+        end
+        rate = real'((write ? count_b : count_r) - start_count) / real'(cycle - start_cycle);
+      end
+    join
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (gaps > 0)
+      fail($sformatf("bench: a valid or ready of ID %h was low in %0d cycles of the window", id, gaps));
+    if (rate < 0.98)
+      fail($sformatf("ID %h alone with %s: %0.3f %s per cycle at s_axi, below 0.98", id, what, rate, unit));
+    wait_drain(4000);
+  endtask
+
+  task automatic test_single_id();
+    logic [10:0] id;
+    power_on();
+    random_stalls(100);
+    mem_in_order = 1'b1;
+    mem_delay_min = 6;
+    mem_delay_max = 6;
+    id = 11'h6e4;
+    one_id_rate(id, 1'b0, 8'd1, "single_id_read_beats_per_cycle", "two-beat reads");
+    one_id_rate(id, 1'b0, 8'd15, "single_id_long_read_beats_per_cycle", "16-beat reads");
+    one_id_rate(id, 1'b1, 8'd0, "single_id_b_per_cycle", "single-beat writes");
+    mem_in_order = 1'b0;
+    end_checks();
+  endtask
+
+  // STRAYS DURING THE SWEEP
+  // From the release of rst_n the controller model offers a stray R and B every other cycle
+  // for 300 cycles. Nothing is open, so every one taken at m_axi must be counted.
+  task automatic release_strays(string after);
+    while (mem_release_strays_busy)
+      @(posedge clk);
+    mem_release_stray_cycles = 0;
+    wait_core_ready();
+    $display("otr_tb: after %s, %0d stray R beats and %0d stray B taken at m_axi", after, release_stray_r_taken,
+             release_stray_b_taken);
+    if (release_stray_r_taken < 140 || release_stray_b_taken < 140)
+      fail($sformatf("only %0d stray R beats and %0d stray B taken at m_axi in the 300 cycles after %s",
+                     release_stray_r_taken, release_stray_b_taken, after));
+    if (stray_r_sent != release_stray_r_taken || stray_b_sent != release_stray_b_taken)
+      fail($sformatf("bench: %0d stray R and %0d stray B taken, the model counted %0d and %0d", release_stray_r_taken,
+                     release_stray_b_taken, stray_r_sent, stray_b_sent));
+    expect_read(ADDR_STRAY_R, 32'(release_stray_r_taken), 1'b0);
+    expect_read(ADDR_STRAY_B, 32'(release_stray_b_taken), 1'b0);
+  endtask
+
+  task automatic test_sweep_strays();
+    logic [10:0] any_id[$];
+    mem_release_stray_cycles = 300;
+    power_on();
+    release_strays("the power-on reset");
+
+    // rst_n alone at its minimum length with the core idle
+    random_stalls(100);
+    mem_release_stray_cycles = 300;
+    core_reset_pulse();
+    release_strays("a core reset");
+
+    // The strays changed no chain or credit
+    random_stalls(80);
+    mem_delay_min = 1;
+    mem_delay_max = 30;
+    queue_random_traffic(60, 60, 10, any_id);
+    wait_drain(6000);
+    end_checks();
+  endtask
+
   // RUN SELECTION
   string test_name;
   int    seed;
@@ -1728,6 +1829,8 @@ module otr_tb;
       "cpu_bus": test_cpu_bus();
       "workload": test_workload();
       "latency": test_latency();
+      "single_id": test_single_id();
+      "sweep_strays": test_sweep_strays();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("otr_tb: %0d cycles, %0d reads, %0d writes, %0d R beats, %0d W beats", cycle, count_ar, count_aw,

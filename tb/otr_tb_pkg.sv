@@ -279,6 +279,10 @@ package otr_tb_pkg;
   bit mem_junk_in_reset = 1'b0;
   logic [8:0] stray_r_queue[$];
   logic [8:0] stray_b_queue[$];
+  int mem_release_stray_cycles = 0;     // stray R and B offered every other cycle for this long after rst_n rises
+  bit mem_release_strays_busy = 1'b0;
+  int release_stray_r_taken = 0;
+  int release_stray_b_taken = 0;
   int mem_open_reads = 0;
   int mem_open_writes = 0;
 
