@@ -163,6 +163,7 @@ module otr_bank_tb;
   int               controller_answered [2][TAGS];
   longint           controller_answer_at [2][TAGS];
   longint           buffer_leave [2][$];
+  longint           sweep_returns [2];        // returns driven with rst_n at 1 and ready at 0
 
   initial begin
     for (int k = 0; k < 2; k++) begin
@@ -170,6 +171,7 @@ module otr_bank_tb;
       answer_hold[k] = 1'b0;
       buffer_delay_min[k] = 0;
       buffer_delay_max[k] = 2;
+      sweep_returns[k] = 0;
     end
     reset_top();
   end
@@ -258,7 +260,7 @@ module otr_bank_tb;
     return candidates[random_below(candidates.size())];
   endfunction
 
-  task automatic drive_return(int kind, longint drive_cycle);
+  task automatic drive_return(int kind, longint drive_cycle, logic rst_n_next);
     scripted_return_t entry;
     int               tag;
     bit               send;
@@ -288,6 +290,8 @@ module otr_bank_tb;
         tag = int'(random32() % TAGS);
       end
     end
+    if (send && rst_n_next && !ready_next)
+      sweep_returns[kind]++;
     data = random_data();
     resp = 2'(random32());
     if (kind == READ) begin
@@ -353,8 +357,8 @@ module otr_bank_tb;
     rst_n <= rst_n_next;
     drive_request(READ, now + 1);
     drive_request(WRITE, now + 1);
-    drive_return(READ, now + 1);
-    drive_return(WRITE, now + 1);
+    drive_return(READ, now + 1, rst_n_next);
+    drive_return(WRITE, now + 1, rst_n_next);
     drive_buffer_credit(READ, now + 1, rst_n_next);
     drive_buffer_credit(WRITE, now + 1, rst_n_next);
     now++;
@@ -934,6 +938,8 @@ module otr_bank_tb;
     int     tag;
     longint release_cycle;
     longint start;
+    longint sweep_before [2];
+    longint strays_before [2];
     prompt_buffers();
 
     // tags never given since the reset
@@ -1035,16 +1041,33 @@ module otr_bank_tb;
       reset_pulse(round == 0 ? 1 : 8, 2);
       junk_while_not_ready = 1'b1;
       credit_junk_in_reset = 1'b1;
-      wait_cycles(20);
+      for (int k = 0; k < 2; k++)
+        sweep_before[k] = sweep_returns[k];
+
+      // a return in every cycle of the sweep, each one stray
+      wait_until(reset_until + 1);
+      for (int k = 0; k < 2; k++)
+        strays_before[k] = u_model.strays_seen[k];
       wait_ready();
       junk_while_not_ready = 1'b0;
       credit_junk_in_reset = 1'b0;
+
       // the discarded tags are stray after the sweep
       for (int t = 0; t < 12; t++) begin
         send_stray(READ, t);
         send_stray(WRITE, t);
       end
       wait_script_sent();
+      wait_cycles(4);
+      for (int k = 0; k < 2; k++) begin
+        if (sweep_returns[k] - sweep_before[k] != SWEEP_CYCLES)
+          fail($sformatf("bench: %0d %s returns in the sweep, expected one in each of its %0d cycles",
+                         sweep_returns[k] - sweep_before[k], u_model.kind_name(k), SWEEP_CYCLES));
+        if (u_model.strays_seen[k] - strays_before[k] != sweep_returns[k] - sweep_before[k] + 12)
+          fail($sformatf("%0d stray %s pulses for %0d returns in the sweep and 12 to discarded tags",
+                         u_model.strays_seen[k] - strays_before[k], u_model.kind_name(k),
+                         sweep_returns[k] - sweep_before[k]));
+      end
       drain();
     end
   endtask
@@ -1102,11 +1125,15 @@ module otr_bank_tb;
     junk_while_not_ready = 1'b0;
     request_queue[READ].push_front(make_request(random_id(), 1'(random32()), 1'b1, 1));
     request_queue[WRITE].push_front(make_request(random_id(), 1'b0, 1'b0, 1));
-    strays_before[READ] = u_model.strays_seen[READ];
-    strays_before[WRITE] = u_model.strays_seen[WRITE];
     send_stray(READ, 1 + random_below(TAGS - 1));
     send_stray(WRITE, 1 + random_below(TAGS - 1));
-    wait_cycles(4);
+
+    // The junk returns of the sweep's last cycles are stray too, so the count starts once
+    // their pulses are out and before the pulse of the first ready cycle's return.
+    wait_until(rise + SWEEP_CYCLES + 3);
+    strays_before[READ] = u_model.strays_seen[READ];
+    strays_before[WRITE] = u_model.strays_seen[WRITE];
+    wait_cycles(1);
     if (ready_from != rise + SWEEP_CYCLES)
       fail($sformatf("bench: ready expected from cycle %0d, predicted %0d", rise + SWEEP_CYCLES, ready_from));
     check_first_access(rise + SWEEP_CYCLES);
@@ -1136,8 +1163,8 @@ module otr_bank_tb;
     drain();
   endtask
 
-  // A held response whose turn comes while other chain heads arrive one a cycle: it lets at
-  // most one of them go first. The stream starts `offset` cycles from the held one's earliest.
+  // A held response whose earliest cycle comes while other chain heads arrive one a cycle. The
+  // stream's earliest cycles start `offset` cycles from the held one's.
   task automatic stream_against_held(int heads, int offset);
     int     slots [$];
     int     held;
@@ -1165,18 +1192,133 @@ module otr_bank_tb;
     wait_script_sent();
     wait_cycles(4);
 
-    // its head leaves at answer_cycle + 3, so the held one's earliest is answer_cycle + 6
-    answer_cycle = now + 1;
-    stream_start = answer_cycle + 3 + offset;
-    answer(READ, held - 1);
-    answer(WRITE, held - 1);
-    wait_until(stream_start);
-    for (int i = 1; i <= heads; i++) begin
-      answer(READ, held + i);
-      answer(WRITE, held + i);
+    // Its head leaves at answer_cycle + 3, so the held one's earliest is answer_cycle + 4. The
+    // head's answer is an arrival too, and takes its cycle within a stream that starts before it.
+    answer_cycle = now + 4;
+    stream_start = answer_cycle + 1 + offset;
+    if (stream_start < answer_cycle) begin
+      wait_until(stream_start);
+      for (int i = 1; i <= heads; i++) begin
+        if (stream_start + i - 1 == answer_cycle) begin
+          answer(READ, held - 1);
+          answer(WRITE, held - 1);
+        end
+        answer(READ, held + i);
+        answer(WRITE, held + i);
+      end
+    end else begin
+      wait_until(answer_cycle);
+      answer(READ, held - 1);
+      answer(WRITE, held - 1);
+      answer(READ, held + 1, stream_start > answer_cycle ? int'(stream_start - answer_cycle) : 1);
+      answer(WRITE, held + 1, stream_start > answer_cycle ? int'(stream_start - answer_cycle) : 1);
+      for (int i = 2; i <= heads; i++) begin
+        answer(READ, held + i);
+        answer(WRITE, held + i);
+      end
     end
     wait_script_sent();
+    if (u_model.beat_left[READ][held - 1][0] != answer_cycle + 3 || u_model.beat_left[WRITE][held - 1][0] != answer_cycle + 3)
+      fail($sformatf("head of the held response answered in cycle %0d left in cycles %0d and %0d", answer_cycle,
+                     u_model.beat_left[READ][held - 1][0], u_model.beat_left[WRITE][held - 1][0]));
     drain();
+  endtask
+
+  // One slot's read chain of two-beat and one-beat pieces and its write chain come back while
+  // their heads are held. Once the heads are answered, the responses that waited behind them
+  // must leave one a cycle.
+  localparam int CHAIN_PIECES = 20;
+
+  task automatic chain_stream();
+    int     slot;
+    int     lengths [$];
+    int     chain [2][$];
+    int     answers [$];
+    int     tag;
+    int     count;
+    longint answer_cycle;
+    longint expected;
+    longint first_left [2];
+    longint last_left [2];
+    string  gap [2];
+    real    rate;
+    hold_answers();
+    prompt_buffers();
+    slot = random_below(SLOTS);
+    for (int i = 0; i < 2 * CHAIN_PIECES; i++)
+      lengths.push_back(i < CHAIN_PIECES);
+    lengths = shuffled(lengths);
+    lengths.push_front(random_below(2));
+    foreach (lengths[i])
+      push_read(id_in_slot(slot, random_below(8)), 1'(lengths[i]), 1'(random32()));
+    for (int i = 0; i <= CHAIN_PIECES; i++)
+      push_write(id_in_slot(slot, random_below(8)));
+    wait_open(2 * CHAIN_PIECES + 1, CHAIN_PIECES + 1);
+
+    // tags in chain order
+    for (int k = 0; k < 2; k++) begin
+      tag = u_model.chain_head[k][slot];
+      while (tag >= 0) begin
+        chain[k].push_back(tag);
+        tag = u_model.next_in_chain[k][tag];
+      end
+    end
+    if (chain[READ].size() != 2 * CHAIN_PIECES + 1 || chain[WRITE].size() != CHAIN_PIECES + 1) begin
+      fail($sformatf("bench: chains of %0d reads and %0d writes in slot %h", chain[READ].size(), chain[WRITE].size(), slot));
+      drain();
+      return;
+    end
+
+    // every beat behind the heads, in random order
+    for (int k = 0; k < 2; k++) begin
+      answers.delete();
+      for (int i = 1; i < chain[k].size(); i++)
+        repeat (controller_beats[k][chain[k][i]])
+          answers.push_back(chain[k][i]);
+      answers = shuffled(answers);
+      foreach (answers[i])
+        answer(k, answers[i]);
+    end
+    wait_script_sent();
+    wait_cycles(4);
+    if (u_model.held_count(READ) != 3 * CHAIN_PIECES || u_model.held_count(WRITE) != CHAIN_PIECES)
+      fail($sformatf("bench: %0d read beats and %0d Bs held behind the chain heads", u_model.held_count(READ),
+                     u_model.held_count(WRITE)));
+
+    // the heads, with every response credit back within a cycle
+    answer_cycle = now + 1;
+    for (int k = 0; k < 2; k++)
+      repeat (controller_beats[k][chain[k][0]])
+        answer(k, chain[k][0]);
+    drain();
+    if (u_model.beat_left[READ][chain[READ][0]][0] != answer_cycle + 3
+        || u_model.beat_left[WRITE][chain[WRITE][0]][0] != answer_cycle + 3)
+      fail($sformatf("chain heads answered in cycle %0d left in cycles %0d and %0d", answer_cycle,
+                     u_model.beat_left[READ][chain[READ][0]][0], u_model.beat_left[WRITE][chain[WRITE][0]][0]));
+
+    // The first held response leaves at the earliest cycle that the model checks; every later
+    // one must follow in the next cycle.
+    for (int k = 0; k < 2; k++) begin
+      count = 0;
+      gap[k] = "";
+      first_left[k] = u_model.beat_left[k][chain[k][1]][0];
+      expected = first_left[k];
+      for (int i = 1; i < chain[k].size(); i++) begin
+        for (int beat = 0; beat < u_model.tag_beats[k][chain[k][i]]; beat++) begin
+          last_left[k] = u_model.beat_left[k][chain[k][i]][beat];
+          if (last_left[k] != expected && gap[k] == "")
+            gap[k] = $sformatf("held response %0d of the %s chain (tag %0d, beat %0d) left in cycle %0d, expected %0d",
+                               count, u_model.kind_name(k), chain[k][i], beat, last_left[k], expected);
+          expected = last_left[k] + 1;
+          count++;
+        end
+      end
+      rate = real'(count) / real'(last_left[k] - first_left[k] + 1);
+      $display("FIGURE chain_responses_per_cycle_%s %0.4f", k == READ ? "r" : "b", rate);
+    end
+    for (int k = 0; k < 2; k++)
+      if (gap[k] != "")
+        fail(gap[k]);
   endtask
 
   // LATENCY
@@ -1231,6 +1373,7 @@ module otr_bank_tb;
       for (int round = 0; round < 3; round++)
         stream_against_held(8 + 4 * round, offset);
     $display("FIGURE contention_wait_max_cycles %0d", u_model.passed_over_max);
+    chain_stream();
   endtask
 
   // RESPONSE CREDITS

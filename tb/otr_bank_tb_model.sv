@@ -51,7 +51,8 @@ module otr_bank_tb_model (
   logic [255:0] beat_data [TAGS][2];
   logic [1:0]   beat_resp [2][TAGS][2];
   longint       beat_arrival [2][TAGS][2];
-  longint       beat_turn [2][TAGS][2];
+  longint       before_left [2][TAGS][2];   // cycle the response before it was on the output
+  longint       before_arrival [2][TAGS][2];
   int           passed_over [2][TAGS][2];
   longint       beat_left [2][TAGS][2];
   bit           alone_at_earliest [2][TAGS][2];
@@ -59,6 +60,8 @@ module otr_bank_tb_model (
   // SLOT CHAINS
   int           chain_head [2][SLOTS];
   int           chain_tail [2][SLOTS];
+  longint       slot_last_left [2][SLOTS];
+  longint       slot_last_arrival [2][SLOTS];
 
   // EXPECTED PULSES
   timed_tag_t   shows [2][$];
@@ -129,6 +132,8 @@ module otr_bank_tb_model (
       for (int s = 0; s < SLOTS; s++) begin
         chain_head[k][s] = -1;
         chain_tail[k][s] = -1;
+        slot_last_left[k][s] = -1;
+        slot_last_arrival[k][s] = -1;
       end
       shows[k].delete();
       strays[k].delete();
@@ -168,16 +173,20 @@ module otr_bank_tb_model (
     return responses_sent[READ] == credit_pulses[READ] && responses_sent[WRITE] == credit_pulses[WRITE];
   endfunction
 
-  // Cycle at which the next beat of a tag may leave, NEVER while its turn is unknown
+  // Cycle at which a returned beat or B may leave, NEVER while the response before it waits.
+  // One that came back before the response ahead of it, which then left on arrival, waits three
+  // cycles after that one instead of one.
   function automatic longint earliest(int kind, int tag, int beat);
     longint arrival;
-    longint turn;
+    longint previous;
     arrival = beat_arrival[kind][tag][beat];
-    turn = beat_turn[kind][tag][beat];
-    if (turn == NEVER)
+    previous = before_left[kind][tag][beat];
+    if (previous == NEVER)
       return NEVER;
-    if (arrival + 1 < turn)
-      return turn + 3;
+    if (previous == before_arrival[kind][tag][beat] + 3 && arrival < before_arrival[kind][tag][beat])
+      return previous + 3;
+    if (previous + 1 > arrival + 3)
+      return previous + 1;
     return arrival + 3;
   endfunction
 
@@ -209,11 +218,12 @@ module otr_bank_tb_model (
     arrived[kind][tag] = 0;
     released[kind][tag] = 0;
     next_in_chain[kind][tag] = -1;
-    beat_turn[kind][tag][0] = NEVER;
-    beat_turn[kind][tag][1] = NEVER;
+    before_left[kind][tag][0] = NEVER;
+    before_left[kind][tag][1] = NEVER;
     if (chain_head[kind][slot] < 0) begin
       chain_head[kind][slot] = tag;
-      beat_turn[kind][tag][0] = now + 2;
+      before_left[kind][tag][0] = slot_last_left[kind][slot];
+      before_arrival[kind][tag][0] = slot_last_arrival[kind][slot];
     end else begin
       next_in_chain[kind][chain_tail[kind][slot]] = tag;
     end
@@ -223,11 +233,12 @@ module otr_bank_tb_model (
   endfunction
 
   // RETURNS
-  // A return is taken when its tag is open in the next cycle (shown by then, so requested
-  // at least one cycle before) and still owes a beat or a B. Anything else is stray.
+  // A return is taken when ready is 1 and its tag is open in the next cycle (shown by then, so
+  // requested at least one cycle before) and still owes a beat or a B. Anything else is stray.
   function automatic void take_return(int kind, logic [5:0] tag, logic [255:0] data, logic [1:0] resp);
     int beat;
-    if (live[kind][tag] && requested_in[kind][tag] <= now - 1 && arrived[kind][tag] < tag_beats[kind][tag]) begin
+    if (ready_expected && live[kind][tag] && requested_in[kind][tag] <= now - 1
+        && arrived[kind][tag] < tag_beats[kind][tag]) begin
       beat = arrived[kind][tag];
       if (kind == READ)
         beat_data[tag][beat] = data;
@@ -279,34 +290,41 @@ module otr_bank_tb_model (
       fail($sformatf("r_rsp_last is %b on beat %0d of tag %0d in cycle %0d, expected %b", last, beat, tag, now, expected_last));
     first_cycle = earliest(kind, tag, beat);
     if (now < first_cycle)
-      fail($sformatf("%s response %0d of tag %0d left in cycle %0d, before its earliest cycle %0d (back in cycle %0d, turn %0d)",
-                     kind_name(kind), beat, tag, now, first_cycle, beat_arrival[kind][tag][beat], beat_turn[kind][tag][beat]));
+      fail($sformatf("%s response %0d of tag %0d left in cycle %0d, before its earliest cycle %0d (back in cycle %0d, %s %0d)",
+                     kind_name(kind), beat, tag, now, first_cycle, beat_arrival[kind][tag][beat],
+                     "the response before it out in cycle", before_left[kind][tag][beat]));
     if (passed_over[kind][tag][beat] > passed_over_max)
       passed_over_max = passed_over[kind][tag][beat];
     beat_left[kind][tag][beat] = now;
     released[kind][tag]++;
     if (released[kind][tag] < tag_beats[kind][tag]) begin
-      beat_turn[kind][tag][beat + 1] = now - 1;
+      before_left[kind][tag][beat + 1] = now;
+      before_arrival[kind][tag][beat + 1] = beat_arrival[kind][tag][beat];
       return 1'b0;
     end
     live[kind][tag] = 1'b0;
     tag_frees[kind][tag]++;
+    slot_last_left[kind][slot] = now;
+    slot_last_arrival[kind][slot] = beat_arrival[kind][tag][beat];
     next = next_in_chain[kind][tag];
     chain_head[kind][slot] = next;
-    if (next < 0)
+    if (next < 0) begin
       chain_tail[kind][slot] = -1;
-    else
-      beat_turn[kind][next][0] = (now > requested_in[kind][next] + 2) ? now : requested_in[kind][next] + 2;
+    end else begin
+      before_left[kind][next][0] = now;
+      before_arrival[kind][next][0] = beat_arrival[kind][tag][beat];
+    end
     return 1'b1;
   endfunction
 
   function automatic bit leaves_on_arrival(int kind, int tag, int beat);
-    return beat_arrival[kind][tag][beat] + 1 >= beat_turn[kind][tag][beat];
+    return earliest(kind, tag, beat) == beat_arrival[kind][tag][beat] + 3;
   endfunction
 
   // Exact release and progress. A response whose earliest cycle is this one must leave now
-  // when nothing else of its kind is waiting and a credit allows it, and one that meets only
-  // a stream of arrivals must leave by the next cycle. With a credit the bank must send
+  // when nothing else of its kind is waiting and a credit allows it. One whose earliest cycle
+  // was x - 1 must be out by cycle x when credits allow in both cycles and its only rivals are
+  // arrivals with earliest cycles of x - 1 or later. With a credit the bank must send
   // something while a response waits past its earliest cycle by two.
   function automatic void check_release(int kind, logic valid, logic [10:0] id);
     int     waiting_tags [$];
@@ -343,7 +361,7 @@ module otr_bank_tb_model (
                          passed_over[kind][tag][beat]));
       end
 
-      // alone at its earliest cycle, or met only by arrivals that are no older
+      // rivals only arrivals whose earliest cycle is no sooner than its own
       only_arrivals = 1'b1;
       foreach (waiting_tags[j])
         if (j != i && !(leaves_on_arrival(kind, waiting_tags[j], released[kind][waiting_tags[j]])
@@ -455,6 +473,8 @@ module otr_bank_tb_model (
   endtask
 
   // INPUTS OF THE CYCLE
+  // Called only with rst_n at 1, so a return while ready is 0 is stray. Its pulse is dropped
+  // with the model's state if rst_n is low at the next edge.
   task automatic take_inputs();
     if (r_rsp_credit === 1'b1)
       credit_pulses[READ]++;
@@ -465,11 +485,11 @@ module otr_bank_tb_model (
         allocate(READ, ar_req_id, ar_req_len, ar_req_final);
       if (aw_req_valid === 1'b1)
         allocate(WRITE, aw_req_id, 1'b0, 1'b0);
-      if (r_ret_valid === 1'b1)
-        take_return(READ, r_ret_tag, r_ret_data, r_ret_resp);
-      if (b_ret_valid === 1'b1)
-        take_return(WRITE, b_ret_tag, '0, b_ret_resp);
     end
+    if (r_ret_valid === 1'b1)
+      take_return(READ, r_ret_tag, r_ret_data, r_ret_resp);
+    if (b_ret_valid === 1'b1)
+      take_return(WRITE, b_ret_tag, '0, b_ret_resp);
   endtask
 
   // CYCLE STEP
