@@ -58,8 +58,11 @@ module otr_bank (
   // READ CHAIN
   logic [63:0] read_live;
   logic [63:0] read_head;
+  logic [63:0] read_next_valid;
+  logic [63:0][5:0] read_next_tag;
+  logic        read_successor_valid;
+  logic [5:0]  read_successor_tag;
   logic [63:0] read_len;
-  logic [63:0] read_final;
   logic        read_allocate_valid;
   logic [5:0]  read_allocate_tag;
   logic        read_release_valid;
@@ -67,6 +70,7 @@ module otr_bank (
   logic        read_table_enable;
   logic [5:0]  read_table_tag;
   logic [10:0] read_table_id;
+  logic        read_table_final;
 
   otr_bank_tag_chain #(
     .READ (1'b1)
@@ -85,13 +89,17 @@ module otr_bank (
     .table_read_enable (read_table_enable),
     .table_read_tag    (read_table_tag),
     .table_id          (read_table_id),
+    .table_final       (read_table_final),
     .tag_valid         (ar_tag_valid),
     .tag               (ar_tag),
     .credit            (ar_credit),
     .live              (read_live),
     .head              (read_head),
+    .next_valid        (read_next_valid),
+    .next_tag          (read_next_tag),
+    .successor_valid   (read_successor_valid),
+    .successor_tag     (read_successor_tag),
     .tag_len           (read_len),
-    .tag_final         (read_final),
     .allocate_valid    (read_allocate_valid),
     .allocate_tag      (read_allocate_tag)
   );
@@ -99,6 +107,10 @@ module otr_bank (
   // WRITE CHAIN
   logic [63:0] write_live;
   logic [63:0] write_head;
+  logic [63:0] write_next_valid;
+  logic [63:0][5:0] write_next_tag;
+  logic        write_successor_valid;
+  logic [5:0]  write_successor_tag;
   logic        write_allocate_valid;
   logic [5:0]  write_allocate_tag;
   logic        write_release_valid;
@@ -124,13 +136,17 @@ module otr_bank (
     .table_read_enable (write_table_enable),
     .table_read_tag    (write_table_tag),
     .table_id          (write_table_id),
+    .table_final       (),
     .tag_valid         (aw_tag_valid),
     .tag               (aw_tag),
     .credit            (aw_credit),
     .live              (write_live),
     .head              (write_head),
+    .next_valid        (write_next_valid),
+    .next_tag          (write_next_tag),
+    .successor_valid   (write_successor_valid),
+    .successor_tag     (write_successor_tag),
     .tag_len           (),
-    .tag_final         (),
     .allocate_valid    (write_allocate_valid),
     .allocate_tag      (write_allocate_tag)
   );
@@ -147,13 +163,17 @@ module otr_bank (
     .r_ret_resp        (r_ret_resp),
     .live              (read_live),
     .head              (read_head),
+    .next_valid        (read_next_valid),
+    .next_tag          (read_next_tag),
+    .successor_valid   (read_successor_valid),
+    .successor_tag     (read_successor_tag),
     .tag_len           (read_len),
-    .tag_final         (read_final),
     .allocate_valid    (read_allocate_valid),
     .allocate_tag      (read_allocate_tag),
     .table_read_enable (read_table_enable),
     .table_read_tag    (read_table_tag),
     .table_id          (read_table_id),
+    .table_final       (read_table_final),
     .release_valid     (read_release_valid),
     .release_tag       (read_release_tag),
     .r_rsp_valid       (r_rsp_valid),
@@ -175,6 +195,10 @@ module otr_bank (
     .b_ret_resp        (b_ret_resp),
     .live              (write_live),
     .head              (write_head),
+    .next_valid        (write_next_valid),
+    .next_tag          (write_next_tag),
+    .successor_valid   (write_successor_valid),
+    .successor_tag     (write_successor_tag),
     .allocate_valid    (write_allocate_valid),
     .allocate_tag      (write_allocate_tag),
     .table_read_enable (write_table_enable),

@@ -10,13 +10,17 @@ module otr_bank_read_buffer (
   input  logic [1:0]   r_ret_resp,
   input  logic [63:0]  live,
   input  logic [63:0]  head,
+  input  logic [63:0]  next_valid,
+  input  logic [63:0][5:0] next_tag,
+  input  logic         successor_valid,    // head from the next edge
+  input  logic [5:0]   successor_tag,
   input  logic [63:0]  tag_len,
-  input  logic [63:0]  tag_final,
   input  logic         allocate_valid,
   input  logic [5:0]   allocate_tag,
   output logic         table_read_enable,
   output logic [5:0]   table_read_tag,
   input  logic [10:0]  table_id,
+  input  logic         table_final,
   output logic         release_valid,      // tag freed at the next edge
   output logic [5:0]   release_tag,
   output logic         r_rsp_valid,
@@ -29,7 +33,9 @@ module otr_bank_read_buffer (
 );
 
   // RETURN REGISTER
+  // A return met before the sweep has ended is dropped as stray.
   logic         return_valid;
+  logic         return_ignored;
   logic [5:0]   return_tag;
   logic [1:0]   return_resp;
   logic [255:0] return_data;
@@ -38,8 +44,10 @@ module otr_bank_read_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
+      return_ignored <= 1'b0;
     end else begin
       return_valid <= r_ret_valid & ready;
+      return_ignored <= r_ret_valid & !ready;
     end
   end
 
@@ -70,7 +78,8 @@ module otr_bank_read_buffer (
   logic [1:0]  resp_1 [64];
 
   // ARRIVING BEAT
-  // Beats of one tag come back in order, so the arrived flags give the beat number.
+  // Beats of one tag come back in order, so the arrived flags give the beat number. The next tag
+  // of one being freed is a head from the next edge, so its beat may already go.
   logic return_live;
   logic return_head;
   logic return_beat;
@@ -79,7 +88,7 @@ module otr_bank_read_buffer (
   logic bypass_wanted;
 
   assign return_live = live[return_tag];
-  assign return_head = head[return_tag];
+  assign return_head = head[return_tag] | (successor_valid & successor_tag == return_tag);
   assign return_beat = arrived_0[return_tag];
   assign return_full = tag_len[return_tag] ? arrived_1[return_tag] : arrived_0[return_tag];
   assign accept = return_valid & return_live & !return_full;
@@ -88,7 +97,10 @@ module otr_bank_read_buffer (
   // HELD BEAT CANDIDATE
   // The next held beat is chosen a cycle ahead and kept in a register until it is released,
   // so the release pick only sees flops. A candidate stays valid because only its own release
-  // changes its tag's state.
+  // changes its tag's state. The beat after a granted candidate in its chain, beat 1 of its tag
+  // or beat 0 of its tag's next, is loaded at the grant when it is back or being stored, ahead of
+  // its head flag, so one chain sends a beat a cycle. That takes turns with the round robin pick,
+  // so a long chain cannot hold the others back.
   logic [63:0] held_ready;
   logic [63:0] candidate_onehot;
   logic [63:0] pick_request;
@@ -99,9 +111,14 @@ module otr_bank_read_buffer (
   logic [5:0]  candidate_tag;
   logic        candidate_beat;
   logic        candidate_piece_end;
-  logic        candidate_last;
   logic [1:0]  candidate_resp;
   logic        grant_held;
+  logic [5:0]  chain_next;
+  logic        follow_beat_1;
+  logic        follow_next;
+  logic        follow_valid;
+  logic        take_follow;
+  logic        prefer_pick;
 
   always_comb begin
     for (int t = 0; t < 64; t++) begin
@@ -113,11 +130,29 @@ module otr_bank_read_buffer (
   assign pick_request = held_ready & ~(candidate_onehot & {64{candidate_valid}});
   assign candidate_load = !candidate_valid | grant_held;
 
+  assign candidate_piece_end = candidate_beat | !tag_len[candidate_tag];
+  assign candidate_resp = candidate_beat ? resp_1[candidate_tag] : resp_0[candidate_tag];
+
+  // chain follow
+  assign chain_next = next_tag[candidate_tag];
+  assign follow_beat_1 = !candidate_piece_end & (arrived_1[candidate_tag] | (accept & return_tag == candidate_tag & return_beat));
+  assign follow_next = candidate_piece_end & next_valid[candidate_tag] & (arrived_0[chain_next] | (accept & return_tag == chain_next & !return_beat));
+  assign follow_valid = grant_held & (follow_beat_1 | follow_next);
+  assign take_follow = follow_valid & (!pick_any | !prefer_pick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_pick <= 1'b0;
+    end else if (follow_valid && pick_any) begin
+      prefer_pick <= take_follow;
+    end
+  end
+
   otr_bank_round_robin u_held_pick (
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (pick_request),
-    .advance     (candidate_load & pick_any),
+    .advance     (candidate_load & pick_any & !take_follow),
     .grant_valid (pick_any),
     .grant_index (pick_index)
   );
@@ -126,17 +161,17 @@ module otr_bank_read_buffer (
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else if (candidate_load) begin
-      candidate_valid <= pick_any;
+      candidate_valid <= pick_any | follow_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (candidate_load) begin
+    if (take_follow) begin
+      candidate_tag <= follow_beat_1 ? candidate_tag : chain_next;
+      candidate_beat <= follow_beat_1;
+    end else if (candidate_load) begin
       candidate_tag <= pick_index;
       candidate_beat <= released_0[pick_index];
-      candidate_piece_end <= released_0[pick_index] | !tag_len[pick_index];
-      candidate_last <= (released_0[pick_index] | !tag_len[pick_index]) & tag_final[pick_index];
-      candidate_resp <= released_0[pick_index] ? resp_1[pick_index] : resp_0[pick_index];
     end
   end
 
@@ -240,7 +275,6 @@ module otr_bank_read_buffer (
   // PICK REGISTER
   logic         pick_valid;
   logic         pick_from_bypass;
-  logic         pick_last;
   logic [1:0]   pick_resp;
   logic [255:0] bypass_data;
   logic         bypass_clk;
@@ -253,14 +287,13 @@ module otr_bank_read_buffer (
     end else begin
       pick_valid <= grant;
       release_valid <= grant_bypass ? bypass_piece_end : grant_held & candidate_piece_end;
-      stray <= return_valid & !accept;
+      stray <= (return_valid & !accept) | return_ignored;
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant) begin
       pick_from_bypass <= grant_bypass;
-      pick_last <= grant_bypass ? bypass_piece_end & tag_final[return_tag] : candidate_last;
       pick_resp <= grant_bypass ? return_resp : candidate_resp;
       release_tag <= grant_bypass ? return_tag : candidate_tag;
     end
@@ -291,7 +324,7 @@ module otr_bank_read_buffer (
       if (pick_valid) begin
         r_rsp_id <= table_id;
         r_rsp_resp <= pick_resp;
-        r_rsp_last <= pick_last;
+        r_rsp_last <= release_valid & table_final;
       end
     end
   end
@@ -320,7 +353,7 @@ module otr_bank_read_buffer (
       checks_armed <= 1'b1;
     end else if (checks_armed) begin
       assert (!(store && grant_held) || {return_tag, return_beat} != {candidate_tag, candidate_beat});
-      assert (!candidate_valid || held_ready[candidate_tag]);
+      assert (!candidate_valid || held_ready[candidate_tag] || (successor_valid && successor_tag == candidate_tag));
       assert (!allocate_valid || !(accept && return_tag == allocate_tag));
     end
   end

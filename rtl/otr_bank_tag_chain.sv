@@ -16,13 +16,17 @@ module otr_bank_tag_chain #(
   input  logic        table_read_enable,
   input  logic [5:0]  table_read_tag,
   output logic [10:0] table_id,
+  output logic        table_final,
   output logic        tag_valid,
   output logic [5:0]  tag,
   output logic        credit,
   output logic [63:0] live,
   output logic [63:0] head,
+  output logic [63:0] next_valid,
+  output logic [63:0][5:0] next_tag,
+  output logic        successor_valid,    // head from the next edge
+  output logic [5:0]  successor_tag,
   output logic [63:0] tag_len,
-  output logic [63:0] tag_final,
   output logic        allocate_valid,     // free_tag taken at the next edge
   output logic [5:0]  allocate_tag
 );
@@ -60,8 +64,6 @@ module otr_bank_tag_chain #(
   end
 
   // PER-TAG STATE
-  logic [63:0]      next_valid;
-  logic [5:0]       next_tag [64];
   logic [7:0]       slot [64];
   logic [5:0]       free_tag;           // pre-allocated tag
 
@@ -144,8 +146,6 @@ module otr_bank_tag_chain #(
   // LINK
   // The tail's own candidate bit sets its link, which keeps the bit select off that path.
   logic [63:0] tail_onehot;
-  logic        successor_valid;
-  logic [5:0]  successor_tag;
 
   always_comb begin
     for (int t = 0; t < 64; t++) begin
@@ -194,19 +194,18 @@ module otr_bank_tag_chain #(
     end
   end
 
-  // PIECE FLAGS
+  // PIECE LENGTH
+  // The final flag is read from the tag table with the ID.
   if (READ) begin : piece_flags
     always_ff @(posedge clk) begin
       for (int t = 0; t < 64; t++) begin
         if (allocate_onehot[t]) begin
           tag_len[t] <= request_len;
-          tag_final[t] <= request_final;
         end
       end
     end
   end else begin : no_piece_flags
     assign tag_len = 64'd0;
-    assign tag_final = 64'd0;
   end
 
   // PRE-ALLOCATION
@@ -257,6 +256,7 @@ module otr_bank_tag_chain #(
   );
 
   assign table_id = table_row[10:0];
+  assign table_final = table_row[12];
 
   // TAG OUTPUT AND CREDIT
   // The tag is zero while not valid, because the top merges the banks' tags with an OR.

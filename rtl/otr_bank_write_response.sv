@@ -8,6 +8,10 @@ module otr_bank_write_response (
   input  logic [1:0]  b_ret_resp,
   input  logic [63:0] live,
   input  logic [63:0] head,
+  input  logic [63:0] next_valid,
+  input  logic [63:0][5:0] next_tag,
+  input  logic        successor_valid,    // head from the next edge
+  input  logic [5:0]  successor_tag,
   input  logic        allocate_valid,
   input  logic [5:0]  allocate_tag,
   output logic        table_read_enable,
@@ -23,15 +27,19 @@ module otr_bank_write_response (
 );
 
   // RETURN REGISTER
+  // A return met before the sweep has ended is dropped as stray.
   logic       return_valid;
+  logic       return_ignored;
   logic [5:0] return_tag;
   logic [1:0] return_resp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
+      return_ignored <= 1'b0;
     end else begin
       return_valid <= b_ret_valid & ready;
+      return_ignored <= b_ret_valid & !ready;
     end
   end
 
@@ -48,14 +56,18 @@ module otr_bank_write_response (
   logic [1:0]  resp [64];
 
   // ARRIVING RESPONSE
+  // The next tag of one being freed is a head from the next edge, so its B may already go.
   logic accept;
   logic direct_wanted;
 
   assign accept = return_valid & live[return_tag] & !arrived[return_tag];
-  assign direct_wanted = accept & head[return_tag];
+  assign direct_wanted = accept & (head[return_tag] | (successor_valid & successor_tag == return_tag));
 
   // HELD RESPONSE CANDIDATE
-  // Chosen a cycle ahead and kept until released, so the release pick only sees flops.
+  // Chosen a cycle ahead and kept until released, so the release pick only sees flops. The B of
+  // the next tag of a granted candidate is loaded at the grant when it is back or being stored,
+  // ahead of its head flag, so one chain sends a B a cycle. That takes turns with the round
+  // robin pick, so a long chain cannot hold the others back.
   logic [63:0] held_ready;
   logic [63:0] candidate_onehot;
   logic [63:0] pick_request;
@@ -64,8 +76,11 @@ module otr_bank_write_response (
   logic        candidate_load;
   logic        candidate_valid;
   logic [5:0]  candidate_tag;
-  logic [1:0]  candidate_resp;
   logic        grant_held;
+  logic [5:0]  chain_next;
+  logic        follow_valid;
+  logic        take_follow;
+  logic        prefer_pick;
 
   assign held_ready = head & arrived & ~released;
 
@@ -78,11 +93,24 @@ module otr_bank_write_response (
   assign pick_request = held_ready & ~(candidate_onehot & {64{candidate_valid}});
   assign candidate_load = !candidate_valid | grant_held;
 
+  // chain follow
+  assign chain_next = next_tag[candidate_tag];
+  assign follow_valid = grant_held & next_valid[candidate_tag] & (arrived[chain_next] | (accept & return_tag == chain_next));
+  assign take_follow = follow_valid & (!pick_any | !prefer_pick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_pick <= 1'b0;
+    end else if (follow_valid && pick_any) begin
+      prefer_pick <= take_follow;
+    end
+  end
+
   otr_bank_round_robin u_held_pick (
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (pick_request),
-    .advance     (candidate_load & pick_any),
+    .advance     (candidate_load & pick_any & !take_follow),
     .grant_valid (pick_any),
     .grant_index (pick_index)
   );
@@ -91,14 +119,15 @@ module otr_bank_write_response (
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else if (candidate_load) begin
-      candidate_valid <= pick_any;
+      candidate_valid <= pick_any | follow_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (candidate_load) begin
+    if (take_follow) begin
+      candidate_tag <= chain_next;
+    end else if (candidate_load) begin
       candidate_tag <= pick_index;
-      candidate_resp <= resp[pick_index];
     end
   end
 
@@ -173,13 +202,13 @@ module otr_bank_write_response (
       stray <= 1'b0;
     end else begin
       pick_valid <= grant;
-      stray <= return_valid & !accept;
+      stray <= (return_valid & !accept) | return_ignored;
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant) begin
-      pick_resp <= grant_direct ? return_resp : candidate_resp;
+      pick_resp <= grant_direct ? return_resp : resp[candidate_tag];
       release_tag <= grant_direct ? return_tag : candidate_tag;
     end
   end
@@ -215,7 +244,7 @@ module otr_bank_write_response (
       checks_armed <= 1'b1;
     end else if (checks_armed) begin
       assert (!allocate_valid || !(accept && return_tag == allocate_tag));
-      assert (!candidate_valid || held_ready[candidate_tag]);
+      assert (!candidate_valid || held_ready[candidate_tag] || (successor_valid && successor_tag == candidate_tag));
     end
   end
 

@@ -37,7 +37,7 @@ export SIGNOFF_POWERLESS_LIBS = $(REGISTER_FILE_LIBS)
 # width makes the top 1.6 times as tall as it is wide, with two columns of banks
 # beside the spine and four banks, their channels and the strips in each column.
 export CORE_TARGET_UTILIZATION = 62
-export BANK_CORE_ASPECT = 1.02
+export BANK_CORE_ASPECT = 1.010
 export BANK_DIE_MARGIN = 0.54
 export BANK_WEST_MARGIN = 0.54
 export BANK_EAST_MARGIN = 3.24
