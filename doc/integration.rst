@@ -263,7 +263,8 @@ while its reset is low. The minimum lengths are derived in the specification
 controller's AXI interface, because AXI treats ARESETn as common to both ends of an
 interface. Tags issued before a core reset are reused after it, so a controller that
 kept its open transactions would return their R beats and B on new ones. An R beat
-or B for a tag that is not open is dropped and counted in ``STRAY_R`` or
+or B that arrives while its bank has no request in flight, between acceptance at
+``s_axi`` and the last response there, is dropped and counted in ``STRAY_R`` or
 ``STRAY_B``, and a nonzero count points at the controller or at a reset that did not
 reach it.
 
@@ -479,10 +480,11 @@ Reads and writes to one address are not ordered against each other, as in AXI.
 Controller responses
 ~~~~~~~~~~~~~~~~~~~~
 
-``m_axi_rready`` and ``m_axi_bready`` are 1 whenever the core is out of reset. Each
-read piece must get exactly its ``m_axi_arlen`` + 1 beats, because the banks count
-the beats of their own pieces and ``m_axi_rlast`` is not read. A beat beyond the
-length of a live piece is a controller fault with an undefined outcome.
+``m_axi_rready`` and ``m_axi_bready`` are 0 while ``rst_n`` is low, and 1 from at
+most 5 ``clk`` cycles after it rises, through the sweep. Each read piece must get
+exactly its ``m_axi_arlen`` + 1 beats, because the banks count the beats of their
+own pieces and ``m_axi_rlast`` is not read. A beat beyond the length of a live piece
+is a controller fault with an undefined outcome.
 
 Exclusives
 ~~~~~~~~~~

@@ -170,8 +170,8 @@ with the directions reversed, except that every ID is 9 bits.
    * - ``m_axi_bvalid``, ``m_axi_bready``
      - in, out
      - 1, 1
-     - write response handshake. ``m_axi_bready`` is 1 whenever the core is out
-       of reset
+     - write response handshake. ``m_axi_bready`` is 0 while ``rst_n`` is low,
+       and 1 from at most 5 ``clk`` cycles after it rises, through the sweep
    * - ``m_axi_bid``, ``m_axi_bresp``
      - in
      - 9, 2
@@ -199,8 +199,8 @@ with the directions reversed, except that every ID is 9 bits.
    * - ``m_axi_rvalid``, ``m_axi_rready``
      - in, out
      - 1, 1
-     - read data handshake. ``m_axi_rready`` is 1 whenever the core is out of
-       reset
+     - read data handshake. ``m_axi_rready`` is 0 while ``rst_n`` is low, and 1
+       from at most 5 ``clk`` cycles after it rises, through the sweep
    * - ``m_axi_rid``, ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``
      - in
      - 9, 256, 2, 1
@@ -420,9 +420,11 @@ A returned R beat or B whose tag is not live in its bank, or whose bank number i
 not below ``BANKS``, is accepted at ``m_axi``, dropped and counted in ``STRAY_R`` or
 ``STRAY_B``. Each stray R beat counts once. A tag is live from its allocation until
 its last beat or its B leaves the bank, which is before that response appears at
-``s_axi``, and a freed tag can be allocated again in the next cycle. A stray is
-therefore defined for a tag that the controller has not been given since reset,
-or for one whose bank has no request in flight. A beat for a live tag beyond the
+``s_axi``, and a freed tag can be allocated again in the next cycle. At the ports,
+a return is therefore stray when its bank number is not below ``BANKS``, or when no
+request of its bank lies between its acceptance at ``s_axi`` and its last response
+there. A return for a tag whose request the controller has not yet accepted is a
+controller fault, and its outcome is not defined. A beat for a live tag beyond the
 length of its piece is a controller fault, and its outcome is not defined.
 
 Where requests meet
@@ -458,7 +460,9 @@ Where requests meet
      - open transactions complete normally, and the master's next request waits
        until its open count is below the new limit
    * - limit raised
-     - a waiting request of that master may go at once
+     - a waiting request of that master that the new limit gives headroom is
+       forwarded before the transfer ends, unless a tag credit or the output queue
+       holds it
    * - limit written to 0 in either field
      - PSLVERR, neither field changes
    * - APB access during a core reset or the sweep that follows it
@@ -533,9 +537,9 @@ A transfer gets PSLVERR, and nothing changes, in these cases:
 * any core register access while the APB side sees ``core_ready`` = 0.
 
 Every other transfer gets OKAY. Wait states are free, but a transfer with
-``core_ready`` = 1 and no reset must end within 16 ``pclk`` cycles of its setup
-phase. A transfer that meets a core reset is described in the specification,
-section Resets.
+``core_ready`` = 1 and no reset takes at most 16 ``pclk`` cycles, from its setup
+phase to the cycle with ``apb_pready`` high, both included. A transfer that meets
+a core reset is described in the specification, section Resets.
 
 A limit is in force for every request forwarded after the transfer that wrote it
 ends, and either the old or the new limit may apply to a request forwarded while

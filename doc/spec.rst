@@ -174,10 +174,11 @@ added at mid-spine for every pair, which uses the spare cycle.
 
 The sustained rate upstream is one AR, one AW, one W beat and one R beat per
 cycle, and one B per cycle. At 256 bits and 1.1 GHz a beat per cycle is about
-35 GB/s in each direction. The R rate holds for any spread of the traffic over the
-banks: one bank alone, or one pair alone, also releases one R beat per cycle while
-``s_axi_rready`` is high, because one ID lives in one bank and a single streaming
-master must not be limited to a fraction of the port. The bank's four response
+35 GB/s in each direction. The R and B rates hold for any spread of the traffic
+over the banks: one ID alone, one bank alone or one pair alone also releases one R
+beat per cycle while ``s_axi_rready`` is high, and one B per cycle while
+``s_axi_bready`` is high, because one ID lives in one bank and one chain, and a
+single streaming master must not be limited to a fraction of the port. The bank's four response
 credits cover the four-cycle credit loop for that reason.
 
 Quota
@@ -366,8 +367,8 @@ the cell.
    * - ``presetn``
      - reset synchronizer (2 ``pclk`` edges), APB side's synchronous reset, which
        drops the request (1). The core sees the request fall through its 2-flop
-       synchronizer and drops the acknowledge one edge later, within 4 ``clk``
-       cycles (3.64 ns), before the next ``pclk`` edge
+       synchronizer and drops the acknowledge once any quota operation in flight
+       has ended, within 5 ``clk`` cycles (4.5 ns), before the next ``pclk`` edge
      - 4 ``pclk`` cycles, 20 ns, 22 ``clk`` cycles
 
 The stages need 4 ``clk`` and 3 ``pclk`` edges. We require twice the ``clk``
@@ -387,10 +388,15 @@ An APB transfer to a core register takes one round of a four-phase handshake.
 The APB side raises a level request with the address and write data in holding
 registers, the core copies them in the first cycle it sees the request, performs
 the operation and raises a level acknowledge with the read data held, and both
-return to 0. Only the request and acknowledge registers are reset. The holding
-registers have no reset, and the APB side completes a transfer only when it sees
-both the acknowledge and ``core_ready``, so a reset on one side never hands the
-other side a cleared value.
+return to 0. A request that the core meets before its sweep has ended is not
+performed: the core raises a refusal level instead of the acknowledge, and the APB
+side ends the transfer with PSLVERR when it sees it. Only the request, acknowledge
+and refusal registers are reset. The holding registers have no reset, and the APB
+side takes the result only when it sees both the acknowledge and ``core_ready``, so
+a reset on one side never hands the other side a cleared value. The result
+registers are loaded only on the edge that raises the acknowledge, never by a
+reset or a refusal, so they hold while the APB side may still take them on an
+acknowledge that it saw before a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +417,8 @@ other side a cleared value.
      - 0
      - the request fall. The operation is performed once if the core had seen
        the request, else not at all
-     - no acknowledge. The transfer waits, and ends as below
+     - no acknowledge. The core refuses the request in its sweep, and the
+       transfer ends as below
    * - acknowledged
      - 1
      - 1
@@ -426,14 +433,9 @@ other side a cleared value.
      - the request fall as normal. It drops the acknowledge
      - the acknowledge fall. The transfer had already ended
 
-A transfer that a core reset leaves waiting is either performed again from the
-held request once the sweep has ended, or not performed at all.
-
-* Performed again: the transfer ends with OKAY and the result after the reset. A
-  read returns the register's value after the sweep (``LIMIT`` 0x0200_0200,
-  ``OCCUPANCY``, ``STRAY_R`` and ``STRAY_B`` 0), and a write leaves the written limit.
-* Not performed: the transfer ends with PSLVERR and the register keeps its value
-  after the reset.
+A transfer that a core reset leaves waiting is not performed. The core meets its
+request during the sweep and refuses it, and the transfer ends with PSLVERR, the
+register keeping its value after the reset.
 
 A write that ended with OKAY before the core reset took effect is undone by the
 sweep. The bench therefore accepts, for a limit write that meets a core reset,
@@ -533,8 +535,9 @@ Reset and sweep
 * After the last edge with ``rst_n`` low the bank writes 0 to every row of its tail
   and tag tables, one row a cycle. ``ready`` is 1 from the 128th edge at which
   ``rst_n`` is high until the next reset, that is 128 cycles after ``rst_n`` rises.
-* While ``ready`` is 0, requests and returns at the pins are ignored: they take no
-  tag, give no stray pulse and change nothing. A response credit pulse in a cycle
+* While ``ready`` is 0, requests at the pins are ignored: they take no tag and change
+  nothing. A return at the pins in such a cycle with ``rst_n`` at 1 changes nothing
+  and is stray (section Returns). A response credit pulse in a cycle
   in which ``rst_n`` is low is ignored, and the bank holds four response credits
   of each kind after every reset, because the top's response buffers are reset at
   the same edges.
@@ -574,11 +577,12 @@ Returns
   and its tag, in cycle *r* + 1, is open and still owes it: a read tag whose beats
   have not all arrived, or a write tag whose B has not arrived. The beats of one tag
   arrive in beat order.
-* Every other return in a cycle with ``ready`` at 1 is stray. It is dropped and
-  changes no tag, and ``stray_r`` (``stray_b``) is 1 for one cycle in cycle *r* + 2.
-  That covers a tag that is not open in cycle *r* + 1 (not given since the reset,
-  or with its credit pulse in cycle *r* + 1 or earlier), a beat beyond the length of
-  its piece and a second B.
+* Every other return in a cycle with ``rst_n`` at 1 is stray. It is dropped and
+  changes no tag, and ``stray_r`` (``stray_b``) is 1 for one cycle in cycle *r* + 2,
+  unless ``rst_n`` is low at the edge that ends cycle *r* + 1. That covers a return
+  while ``ready`` is 0, a tag that is not open in cycle *r* + 1 (not given since the
+  reset, or with its credit pulse in cycle *r* + 1 or earlier), a beat beyond the
+  length of its piece and a second B.
 
 Responses
 ~~~~~~~~~
@@ -589,20 +593,24 @@ Responses
   values, and ``r_rsp_last`` is 1 on the last beat of a piece whose final flag was
   set.
 * Responses of one chain leave in request order, and the beats of one tag in
-  beat order. The order between chains is free: waiting responses are picked round
-  robin by tag number, and one that may leave on arrival takes turns with them. A
-  waiting response that meets a stream of such arrivals therefore lets at most one
-  of them go first. It leaves at most one cycle after its earliest cycle below when,
-  apart from such arrivals, it is the only response of its kind waiting and the
-  credits allow.
-* The turn of a response is the cycle in which the response before it in its
-  chain is on the output, for the first beat of a tag or a B. A tag that opens its
-  chain has its turn when it is shown on the tag output. The turn of beat 1 is the
-  cycle before beat 0 is on the output.
-* A response that arrives at the pins in cycle *r* leaves no earlier than cycle
-  *r* + 3, and, if it arrived before its turn *t* (*r* + 1 < *t*), no earlier than
-  *t* + 3. It leaves at exactly that cycle when no other response of its kind whose
-  earliest cycle has come is waiting and a response credit allows it.
+  beat order. The order between chains is free. Waiting responses are picked round
+  robin by tag number, the waiting response after one picked from the waiting ones
+  in its chain takes turns with that pick, and a response that may leave on arrival
+  takes turns with the waiting ones.
+* The response before a response is beat 0 of its tag for beat 1, and for beat 0 or
+  a B the last response of the request before it in its slot. A response that
+  arrives at the pins in cycle *r* has its earliest cycle at *r* + 3, or one cycle
+  after the response before it is on the output if that is later. If the response
+  before it left on arrival, three cycles after it was at the pins, and this one
+  had been at the pins before it, the earliest cycle is three cycles after that
+  response is on the output instead. A response leaves no earlier than its earliest cycle, and
+  exactly then when no other response of its kind whose earliest cycle has come is
+  waiting and a response credit allows it.
+* A response that may leave on arrival is one whose earliest cycle is *r* + 3. A
+  waiting response whose earliest cycle is *x* - 1 is on the output by cycle *x*
+  when the credits allow a response of its kind in cycles *x* - 1 and *x*, and the
+  only other responses of its kind whose earliest cycle has come are ones that may
+  leave on arrival, with earliest cycles of *x* - 1 or later.
 * The top pulses ``r_rsp_credit`` once for each R beat that it took, when the
   beat leaves its buffer, and ``b_rsp_credit`` likewise for B. The R beats sent in
   cycles up to *x* since the reset number at most four plus the ``r_rsp_credit``
@@ -613,8 +621,10 @@ Responses
   on the output.
 
 Uncontended, a request at the pins in cycle *c* shows its tag in cycle *c* + 2 and
-a return at its turn leaves 3 cycles after it is at the pins. These are the bank's
-edges 2 to 4 of the pipeline table.
+a return that finds the response before it gone leaves 3 cycles after it is at the
+pins. These are the bank's edges 2 to 4 of the pipeline table. A chain whose
+responses wait in the bank leaves one response a cycle, and so does a chain whose
+responses come back in its order.
 
 Where the top relies on the bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1385,7 +1395,7 @@ top port.
      - in
      - 0.461
      - 0.184
-     - 0.020 to 0.50
+     - 0.020 to 0.50, 10 ps inside the rule
    * - read responses, valid
      - ``r_rsp_valid``
      - out
