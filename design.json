@@ -85,9 +85,7 @@
       "+test=bursts +seed=9",
       "+test=cpu_bus +seed=10",
       "+test=workload +seed=11",
-      "+test=latency +seed=12",
-      "+test=single_id +seed=13",
-      "+test=sweep_strays +seed=14"
+      "+test=latency +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1821,16 +1821,20 @@ module otr_tb;
       "ordering": test_ordering();
       "quota": test_quota();
       "apb_reset": test_apb_reset();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_sweep_strays();
+      end
       "reset_both": test_reset_both();
       "exclusive": test_exclusive();
       "spaced": test_spaced();
       "bursts": test_bursts();
       "cpu_bus": test_cpu_bus();
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        test_single_id();
+      end
       "latency": test_latency();
-      "single_id": test_single_id();
-      "sweep_strays": test_sweep_strays();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("otr_tb: %0d cycles, %0d reads, %0d writes, %0d R beats, %0d W beats", cycle, count_ar, count_aw,
