@@ -97,12 +97,13 @@ export MAX_ROUTING_LAYER = M7
 
 # CLOCK TREE
 # One tree from the clk pin on the west edge at mid-height, with its root buffer beside the pin in the centre
-# channel. BUFx12f and BUFx16f drive the branches and clusters, and the slew aim of 50 ps at the slow corner
-# leaves the typical corner under the kit's 60 ps. The banks' flops are balanced against the top's through the
+# channel. BUFx8 to BUFx16f drive the branches and clusters, and the slew aim of 50 ps at the slow corner
+# leaves the typical corner under the kit's 60 ps. The two smaller sizes let the builder make the scheduled leads
+# below, which are shorter than a large buffer's delay. The banks' flops are balanced against the top's through the
 # insertion delay in the banks' timing views (about 155 ps at the slow corner). The registers behind the data
 # inputs are scheduled earlier than the rest (pre_cts.tcl).
 export PRE_CTS_TCL = $(OTR_FLOW)/pre_cts.tcl
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_slew 50
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 30 -max_slew 50
 export MIN_CLK_ROUTING_LAYER = M4
 
 # The port budgets follow the built tree, so the constraints are read again before repair.
