@@ -1321,6 +1321,255 @@ module otr_bank_tb;
         fail(gap[k]);
   endtask
 
+  // One slot's chain and single tags of other slots, each behind a head of its own slot, come back
+  // before their heads. Once the round robin has picked a waiting response of the chain, the next
+  // one takes turns with the round robin pick, so at most one other response leaves between them.
+  // The ports do not show which picks were the round robin's, so only certain ones are judged: a
+  // chain response after one that left on arrival in its earliest cycle, or after at least two
+  // other waiting responses. Gaps in which an arrival left are skipped, as arrivals take turns too.
+  localparam int TURN_FOLLOWERS = 12;      // chain tags behind the head
+  localparam int TURN_OTHERS = 24;
+  localparam int TURN_ROUNDS = 16;
+  localparam int TURN_PICKS_MIN = 160;     // waiting responses of each kind picked while both sides waited
+
+  longint turn_picks [2];
+  longint turn_chain_picks [2];
+  int     turn_gaps [2];
+
+  // `spread` other tags are requested before each tag of the chain, so the round robin meets
+  // other responses between two of the chain's
+  task automatic turns_round(int spread);
+    int     slots [$];
+    int     followers [$];
+    int     lengths [$];
+    int     chain [2][$];
+    int     heads [2][$];
+    int     others [2][$];
+    int     answers [$];
+    int     tag;
+    int     other;
+    int     held;
+    bit     single;
+    int     response_tag [$];
+    int     response_beat [$];
+    bit     in_chain [$];
+    bit     arrival [$];
+    longint earliest_cycle [$];
+    longint left [$];
+    int     by_cycle [longint];
+    int     current;
+    int     previous;
+    bit     picked;
+    int     waiting_between;
+    bit     arrival_between;
+    bit     chain_waits;
+    bit     others_wait;
+    int     gaps;
+    longint picks;
+    longint chain_picks;
+    string  error [2];
+    hold_answers();
+    prompt_buffers();
+    distinct_slots(TURN_OTHERS + 1, slots);
+
+    // heads, then the tags behind them
+    push_read(id_in_slot(slots[0], random_below(8)), 1'(random32()), 1'(random32()));
+    push_write(id_in_slot(slots[0], random_below(8)));
+    for (int i = 1; i <= TURN_OTHERS; i++) begin
+      push_read(id_in_slot(slots[i], random_below(8)), 1'b0, 1'(random32()));
+      push_write(id_in_slot(slots[i], random_below(8)));
+    end
+    other = 1;
+    while (followers.size() < TURN_FOLLOWERS + TURN_OTHERS) begin
+      for (int n = 0; n < spread && other <= TURN_OTHERS; n++) begin
+        followers.push_back(other);
+        other++;
+      end
+      if (followers.size() - other + 1 < TURN_FOLLOWERS)
+        followers.push_back(0);
+    end
+    for (int i = 0; i < TURN_FOLLOWERS; i++)
+      lengths.push_back(i % 2);
+    lengths = shuffled(lengths);
+    foreach (followers[i]) begin
+      if (followers[i] == 0)
+        push_read(id_in_slot(slots[0], random_below(8)), 1'(lengths.pop_front()), 1'(random32()));
+      else
+        push_read(id_in_slot(slots[followers[i]], random_below(8)), 1'b0, 1'(random32()));
+      push_write(id_in_slot(slots[followers[i]], random_below(8)));
+    end
+    wait_open(TURN_FOLLOWERS + 1 + 2 * TURN_OTHERS, TURN_FOLLOWERS + 1 + 2 * TURN_OTHERS);
+
+    // tags in chain order
+    single = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      tag = u_model.chain_head[k][slots[0]];
+      while (tag >= 0) begin
+        chain[k].push_back(tag);
+        tag = u_model.next_in_chain[k][tag];
+      end
+      for (int i = 1; i <= TURN_OTHERS; i++) begin
+        tag = u_model.chain_head[k][slots[i]];
+        heads[k].push_back(tag);
+        others[k].push_back(tag < 0 ? -1 : u_model.next_in_chain[k][tag]);
+      end
+      foreach (others[k][i])
+        if (others[k][i] < 0 || u_model.next_in_chain[k][others[k][i]] >= 0)
+          single = 1'b0;
+      if (chain[k].size() != TURN_FOLLOWERS + 1 || !single) begin
+        fail($sformatf("bench: %s chain of %0d tags in slot %h, or another slot without exactly two", u_model.kind_name(k),
+                       chain[k].size(), slots[0]));
+        drain();
+        return;
+      end
+    end
+
+    // every response behind the heads, in random order
+    for (int k = 0; k < 2; k++) begin
+      answers.delete();
+      for (int i = 1; i <= TURN_FOLLOWERS; i++)
+        repeat (controller_beats[k][chain[k][i]])
+          answers.push_back(chain[k][i]);
+      foreach (others[k][i])
+        answers.push_back(others[k][i]);
+      answers = shuffled(answers);
+      foreach (answers[i])
+        answer(k, answers[i]);
+    end
+    wait_script_sent();
+    wait_cycles(4);
+    for (int k = 0; k < 2; k++) begin
+      held = TURN_OTHERS;
+      for (int i = 1; i <= TURN_FOLLOWERS; i++)
+        held += controller_beats[k][chain[k][i]];
+      if (u_model.held_count(k) != held)
+        fail($sformatf("bench: %0d %s responses held behind the heads, expected %0d", u_model.held_count(k),
+                       u_model.kind_name(k), held));
+    end
+
+    // the chain's head, then the other heads, with every response credit back within a cycle
+    for (int k = 0; k < 2; k++) begin
+      repeat (controller_beats[k][chain[k][0]])
+        answer(k, chain[k][0]);
+      answers = shuffled(heads[k]);
+      foreach (answers[i])
+        answer(k, answers[i]);
+    end
+    drain();
+
+    for (int k = 0; k < 2; k++) begin
+      // every response of the round
+      response_tag.delete();
+      response_beat.delete();
+      in_chain.delete();
+      for (int i = 0; i < TURN_OTHERS; i++) begin
+        response_tag.push_back(heads[k][i]);
+        response_tag.push_back(others[k][i]);
+      end
+      repeat (response_tag.size()) begin
+        response_beat.push_back(0);
+        in_chain.push_back(1'b0);
+      end
+      foreach (chain[k][i])
+        for (int beat = 0; beat < u_model.tag_beats[k][chain[k][i]]; beat++) begin
+          response_tag.push_back(chain[k][i]);
+          response_beat.push_back(beat);
+          in_chain.push_back(1'b1);
+        end
+      arrival.delete();
+      earliest_cycle.delete();
+      left.delete();
+      by_cycle.delete();
+      foreach (response_tag[i]) begin
+        arrival.push_back(u_model.leaves_on_arrival(k, response_tag[i], response_beat[i]));
+        earliest_cycle.push_back(u_model.earliest(k, response_tag[i], response_beat[i]));
+        left.push_back(u_model.beat_left[k][response_tag[i]][response_beat[i]]);
+        by_cycle[left[i]] = i;
+      end
+
+      // turns after a certain round robin pick of the chain
+      previous = -1;
+      picked = 1'b0;
+      waiting_between = 0;
+      arrival_between = 1'b0;
+      gaps = 0;
+      error[k] = "";
+      foreach (by_cycle[c]) begin
+        current = by_cycle[c];
+        if (!in_chain[current]) begin
+          if (arrival[current])
+            arrival_between = 1'b1;
+          else
+            waiting_between++;
+          continue;
+        end
+        if (previous >= 0 && !arrival[current]) begin
+          if (picked && !arrival_between && earliest_cycle[current] == left[previous] + 1) begin
+            gaps++;
+            if (waiting_between > 1 && error[k] == "")
+              error[k] = $sformatf("%0d other %s responses left between the chain's in cycles %0d and %0d (slot %h), %s",
+                                   waiting_between, u_model.kind_name(k), left[previous], c, slots[0],
+                                   "the first picked by the round robin");
+          end
+          picked = (arrival[previous] && left[previous] == earliest_cycle[previous])
+                   || (waiting_between >= 2 && !arrival_between);
+        end else begin
+          picked = 1'b0;
+        end
+        previous = current;
+        waiting_between = 0;
+        arrival_between = 1'b0;
+      end
+
+      // share of the waiting responses picked while both the chain and the others had one
+      picks = 0;
+      chain_picks = 0;
+      foreach (by_cycle[c]) begin
+        if (arrival[by_cycle[c]])
+          continue;
+        chain_waits = 1'b0;
+        others_wait = 1'b0;
+        foreach (response_tag[j])
+          if (!arrival[j] && earliest_cycle[j] <= c && left[j] >= c) begin
+            if (in_chain[j])
+              chain_waits = 1'b1;
+            else
+              others_wait = 1'b1;
+          end
+        if (chain_waits && others_wait) begin
+          picks++;
+          chain_picks += in_chain[by_cycle[c]];
+        end
+      end
+      turn_picks[k] += picks;
+      turn_chain_picks[k] += chain_picks;
+      turn_gaps[k] += gaps;
+    end
+    for (int k = 0; k < 2; k++)
+      if (error[k] != "")
+        fail(error[k]);
+  endtask
+
+  task automatic chain_turns();
+    real share;
+    for (int k = 0; k < 2; k++) begin
+      turn_picks[k] = 0;
+      turn_chain_picks[k] = 0;
+      turn_gaps[k] = 0;
+    end
+    for (int round = 0; round < TURN_ROUNDS; round++)
+      turns_round(2 + round % 2);
+    for (int k = 0; k < 2; k++) begin
+      share = turn_picks[k] > 0 ? real'(turn_chain_picks[k]) / real'(turn_picks[k]) : 0.0;
+      $display("FIGURE chain_share_%s %0.4f", k == READ ? "r" : "b", share);
+      $display("chain turns, %s: %0d of %0d waiting responses from the chain while both waited, %0d gaps judged",
+               u_model.kind_name(k), turn_chain_picks[k], turn_picks[k], turn_gaps[k]);
+      if (turn_picks[k] < TURN_PICKS_MIN)
+        fail($sformatf("bench: %0d waiting %s responses left while the chain and the others both waited, expected at least %0d",
+                       turn_picks[k], u_model.kind_name(k), TURN_PICKS_MIN));
+    end
+  endtask
+
   // LATENCY
   task automatic run_latency();
     int     tag;
@@ -1374,6 +1623,7 @@ module otr_bank_tb;
         stream_against_held(8 + 4 * round, offset);
     $display("FIGURE contention_wait_max_cycles %0d", u_model.passed_over_max);
     chain_stream();
+    chain_turns();
   endtask
 
   // RESPONSE CREDITS
