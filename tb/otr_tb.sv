@@ -1759,6 +1759,134 @@ module otr_tb;
     end_checks();
   endtask
 
+  // SINGLE ID IN EVERY BANK
+  // The rate of R beats or B at s_axi over 400 cycles, after 200 cycles of one ID's back-to-back
+  // two-beat reads or one-beat writes
+  task automatic bank_id_rate(int bank, logic [10:0] id, bit write, output real rate);
+    longint start_cycle;
+    longint start_count;
+    int     gaps;
+    gaps = 0;
+    fork
+      offer_one_id(id, write, write ? 8'd0 : 8'd1, 600);
+      begin
+        wait_cycles(200);
+        start_cycle = cycle;
+        start_count = write ? count_b : count_r;
+        repeat (400) begin
+          @(posedge clk);
+          if (write ? !(s_axi_awvalid && s_axi_wvalid && s_axi_bready) : !(s_axi_arvalid && s_axi_rready))
+            gaps++;
+        end
+        rate = real'((write ? count_b : count_r) - start_count) / real'(cycle - start_cycle);
+      end
+    join
+    if (gaps > 0)
+      fail($sformatf("bench: a valid or ready of ID %h in bank %0d was low in %0d cycles of the window", id, bank,
+                     gaps));
+    wait_drain(4000);
+  endtask
+
+  task automatic test_single_id_banks();
+    real lowest;
+    mem_in_order = 1'b1;
+    mem_delay_min = 6;
+    mem_delay_max = 6;
+    lowest = 0.0;
+    for (int b = 0; b < BANKS; b++) begin
+      logic [10:0] id;
+      real         r_rate;
+      real         b_rate;
+      id = id_for(random_below(MASTERS), b, random_below(4));
+      if (int'(bank_of(id)) != b)
+        fail($sformatf("bench: ID %h hashes to bank %0d, not %0d", id, bank_of(id), b));
+      bank_id_rate(b, id, 1'b0, r_rate);
+      bank_id_rate(b, id, 1'b1, b_rate);
+      $display("bank %0d id %h single_id_read_beats_per_cycle %0.3f single_id_b_per_cycle %0.3f", b, id, r_rate,
+               b_rate);
+      if (r_rate < 0.98)
+        fail($sformatf("bank %0d: ID %h alone with two-beat reads, %0.3f R beats per cycle at s_axi, below 0.98", b,
+                       id, r_rate));
+      if (b_rate < 0.98)
+        fail($sformatf("bank %0d: ID %h alone with single-beat writes, %0.3f B per cycle at s_axi, below 0.98", b,
+                       id, b_rate));
+      if (b == 0 || r_rate < lowest)
+        lowest = r_rate;
+      if (b_rate < lowest)
+        lowest = b_rate;
+    end
+    $display("FIGURE single_id_bank_min_per_cycle %0.3f", lowest);
+    mem_in_order = 1'b0;
+    end_checks();
+  endtask
+
+  // HELD CHAIN FLUSH
+  // One ID's 24 requests held by the controller until all are open, then answered newest first at one
+  // per cycle, so that every response but the first waits in the bank. The rate counts from the third R
+  // beat or the second B, after the first hand-over.
+  task automatic held_chain_rate(int bank, logic [10:0] id, bit write, int requests, output real rate);
+    longint start;
+    longint first_cycle;
+    longint last_cycle;
+    longint base;
+    mem_hold_reads = !write;
+    mem_hold_writes = write;
+    mem_read_release = 0;
+    mem_write_release = 0;
+    mem_delay_min = 1;
+    mem_delay_max = 1;
+    for (int i = 0; i < requests; i++) begin
+      if (write)
+        push_write(make_request(id, 8'd0, 3'd5, BURST_INCR));
+      else
+        push_read(make_request(id, 8'd1, 3'd5, BURST_INCR));
+    end
+    start = cycle;
+    while ((write ? mem_open_writes : mem_open_reads) < requests && cycle - start < 2000)
+      @(posedge clk);
+    base = write ? count_b : count_r;
+    mem_newest_first = 1'b1;
+    if (write)
+      mem_write_release = requests;
+    else
+      mem_read_release = requests;
+    start = cycle;
+    first_cycle = -1;
+    last_cycle = -1;
+    while ((write ? count_b : count_r) - base < (write ? requests : 2 * requests) && cycle - start < 2000) begin
+      @(posedge clk);
+      if (first_cycle < 0 && (write ? count_b : count_r) > base + (write ? 1 : 2))
+        first_cycle = cycle;
+    end
+    last_cycle = cycle;
+    rate = real'((write ? requests : 2 * requests) - (write ? 2 : 3)) / real'(last_cycle - first_cycle);
+    wait_drain(2000);
+    mem_newest_first = 1'b0;
+    mem_hold_reads = 1'b0;
+    mem_hold_writes = 1'b0;
+  endtask
+
+  task automatic test_held_chains();
+    real lowest;
+    lowest = 1.0;
+    for (int b = 0; b < BANKS; b++) begin
+      logic [10:0] id;
+      real r_rate;
+      real b_rate;
+      id = id_for(random_below(MASTERS), b, random_below(4));
+      held_chain_rate(b, id, 1'b0, 24, r_rate);
+      held_chain_rate(b, id, 1'b1, 24, b_rate);
+      $display("bank %0d id %h held_chain_read_beats_per_cycle %0.3f held_chain_b_per_cycle %0.3f", b, id, r_rate,
+               b_rate);
+      if (r_rate < 0.98 || b_rate < 0.98)
+        fail($sformatf("held chain of ID %h in bank %0d: %0.3f R beats and %0.3f B per cycle, below 0.98", id, b,
+                       r_rate, b_rate));
+      lowest = (r_rate < lowest) ? r_rate : lowest;
+      lowest = (b_rate < lowest) ? b_rate : lowest;
+    end
+    $display("FIGURE held_chain_min_per_cycle %0.3f", lowest);
+  endtask
+
   // STRAYS DURING THE SWEEP
   // From the release of rst_n the controller model offers a stray R and B every other cycle
   // for 300 cycles. Nothing is open, so every one taken at m_axi must be counted.
@@ -1833,6 +1961,8 @@ module otr_tb;
       "workload": begin
         test_workload();
         test_single_id();
+        test_single_id_banks();
+        test_held_chains();
       end
       "latency": test_latency();
       default: fail($sformatf("unknown test %s", test_name));
