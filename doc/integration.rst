@@ -32,19 +32,19 @@ The outline follows from the bank's abstract and the settings of the top's flow
      - size
      - from
    * - die
-     - 261.090 x 417.420 um, origin at the lower left
+     - 262.764 x 417.420 um, origin at the lower left
      - floorplan log
    * - die area, height over width
-     - 108,984 um\ :sup:`2`, 1.60
+     - 109,683 um\ :sup:`2`, 1.59
      - the die
    * - core
-     - (0.972, 1.080) to (260.118, 416.340) um
+     - (0.972, 1.080) to (261.792, 416.340) um
      - floorplan log
    * - banks
-     - 89.424 x 91.260 um each, four in each column, west R0 and east MY
+     - 90.288 x 91.260 um each, four in each column, west R0 and east MY
      - bank LEF, ``geometry.tcl``
    * - spine
-     - 80.112 um wide, x 90.576 to 170.688 um
+     - 80.016 um wide, x 91.440 to 171.456 um
      - floorplan log, ``geometry.tcl``
    * - channels between banks
      - 8.004 um, and 9.924 um at the centre (y 203.772 to 213.696 um)
@@ -53,7 +53,7 @@ The outline follows from the bank's abstract and the settings of the top's flow
      - y 404.220 to 416.340 um and 1.080 to 13.248 um
      - ``OTR_STRIP`` in ``config.mk``, ``geometry.tcl``
 
-The specification derives an outline of about 261 x 417 um, 1.6 times as tall as it is
+The specification derives an outline of about 263 x 417 um, 1.59 times as tall as it is
 wide (section Floorplan, Top), and the top's locked limits ask for a die of at most
 110,000 um\ :sup:`2` with a height over width of 1.5 to 1.7
 (``signoff/otr_top.limits.toml``). The outline meets both.
@@ -86,17 +86,17 @@ pin placement of the routed top
      - north
      - M5, M7
      - 734
-     - x 91.600 to 169.644 um, over the spine
+     - x 92.496 to 170.412 um, over the spine
    * - memory-controller master (``m_axi_``)
      - south
      - M5, M7
      - 726
-     - x 91.600 to 169.644 um, over the spine
+     - x 92.496 to 170.412 um, over the spine
    * - ``cpu_sb_in``, ``cpu_nb_out``
      - north
      - M7
      - 400 each
-     - x 2.256 to 89.488 um and x 171.792 to 259.024 um, over the bank columns
+     - x 2.256 to 90.320 um and x 172.560 to 260.688 um, over the bank columns
    * - ``cpu_sb_out``, ``cpu_nb_in``
      - south
      - M7

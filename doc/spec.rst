@@ -178,7 +178,9 @@ cycle, and one B per cycle. At 256 bits and 1.1 GHz a beat per cycle is about
 over the banks: one ID alone, one bank alone or one pair alone also releases one R
 beat per cycle while ``s_axi_rready`` is high, and one B per cycle while
 ``s_axi_bready`` is high, because one ID lives in one bank and one chain, and a
-single streaming master must not be limited to a fraction of the port. The bank's four response
+single streaming master must not be limited to a fraction of the port. Responses of
+one ID that wait in its bank also leave one a cycle once the first of them has left
+(section Bank ports, Responses). The bank's four response
 credits cover the four-cycle credit loop for that reason.
 
 Quota
@@ -594,9 +596,11 @@ Responses
   set.
 * Responses of one chain leave in request order, and the beats of one tag in
   beat order. The order between chains is free. Waiting responses are picked round
-  robin by tag number, the waiting response after one picked from the waiting ones
-  in its chain takes turns with that pick, and a response that may leave on arrival
-  takes turns with the waiting ones.
+  robin by tag number, one cycle ahead of their turn on the output. When a waiting
+  response is picked for the output, the waiting response after it in its chain and
+  the round robin's next pick compete for the following place, and such contests go
+  to each side in turn. The loser waits for the round robin. A response that may
+  leave on arrival takes turns with the waiting ones.
 * The response before a response is beat 0 of its tag for beat 1, and for beat 0 or
   a B the last response of the request before it in its slot. A response that
   arrives at the pins in cycle *r* has its earliest cycle at *r* + 3, or one cycle
@@ -685,17 +689,19 @@ Floorplan
 Bank
 ~~~~
 
-The bank holds about 2,770 um\ :sup:`2` of cells after the scan swap and
+The bank holds about 2,830 um\ :sup:`2` of cells after the scan swap and
 2,154 um\ :sup:`2` of macros (six 8.36 x 33.6 um and two 8.36 x 28.0 um). At the
 62% starting utilization, counted on the core with the macros, that needs
-(2,770 + 2,154) / 0.62 = 7,940 um\ :sup:`2` of core. Its shape follows from the
+(2,830 + 2,154) / 0.62 = 8,040 um\ :sup:`2` of core. Its shape follows from the
 top's outline, which must be 1.6 times as tall as it is wide. With a core of
 *w* x *h* and 0.54 um die margins, the top is 2 (*w* + 1.08) + 82 um wide (the
 spine and the top's margins) and 4 (*h* + 1.08) + 52 um tall (three channels, two
 strips and the margins). Setting the height to 1.6 times the width at
-*w* *h* = 7,940 gives *w* = 88.1 um and *h* = 90.1 um, so the bank's core is
-drawn at a height of 1.02 times its width, 88.3 x 90.2 um, and the die is
-89.4 x 91.3 um (8,160 um\ :sup:`2`).
+*w* *h* = 8,040 gives *w* = 88.7 um and *h* = 90.6 um. The bank's core is drawn at
+a height of 1.01 times its width, 89.2 x 90.2 um, which keeps it at 334 rows, the
+height at which the row of macros along the north edge routes clean, and the die
+is 90.3 x 91.3 um (8,240 um\ :sup:`2`). The top is then 1.59 times as tall as it is
+wide.
 
 * Every pin is on the spine edge, on M4 and M6, grouped by interface in the order
   of the spine taps, with the clock pin at the middle. The same order serves both
@@ -727,16 +733,16 @@ Top
      - size
      - from
    * - width
-     - 89.4 + 80 + 89.4 + 2 = 261 um
+     - 90.3 + 80 + 90.3 + 2 = 263 um
      - two bank columns, the spine and the margins
    * - height
      - 4 x 91.3 + 2 x 8 + 10 + 2 x 12 + 2 = 417 um
      - four banks, two channels of 8 um, the centre channel, two strips and the margins
    * - aspect
-     - 417 / 261 = 1.60
+     - 417 / 263 = 1.59
      - the outline's limit is 1.5 to 1.7
    * - area
-     - 108,800 um\ :sup:`2`
+     - 109,700 um\ :sup:`2`
      - the limit is 110,000 um\ :sup:`2`
 
 * Two bank columns of four banks, with plain channels of 8 um between banks (the
@@ -1201,8 +1207,10 @@ banks' registers and the top's have the same mean arrival within about 22 ps
 meets its budget in every placement.
 
 The tree's wires are sized from M5's resistance (about 19 ohm/mm, where the
-platform estimates 51), with BUFx12f and BUFx16f branches and a BUFx24 root, and
-a slew aim of 50 ps at SS that keeps the typical corner under the kit's 60 ps.
+platform estimates 51), with BUFx8 to BUFx16f branches and a BUFx24 root, and
+a slew aim of 50 ps at SS that keeps the typical corner under the kit's 60 ps. The
+two smaller sizes serve the clock schedule's leads, which are shorter than a
+BUFx12f's delay.
 SRAM clock pins hang on an ungated leaf of the register tree, never on the tree of
 the hardened banks, which arrives about 200 ps early. ``pclk`` drives only the
 APB block at the spine centre and its scan chain.
@@ -1241,8 +1249,8 @@ the tree builder builds it as skew.
      - target at SS
      - port buffer
      - reason
-   * - upstream AXI data inputs (``s_axi_*``, 439 ports)
-     - 892
+   * - upstream AXI data inputs (``s_axi_*``, 440 ports)
+     - 894
      - -20 ps
      - HB4
      - the registers stand in the spine's north end, behind a mux and some wire
