@@ -1470,16 +1470,14 @@ against them, setup and hold, in both modes at SS and FF.
 The top's constraints carry no bank budget, so repair in the top sees only the
 path's whole slack. A path out of a bank can therefore keep its slack and still
 take more than its share outside, as the valids into the taps' clock gates can,
-whose logic repair leaves alone once they meet timing. Before the final report the
-routed top measures every bank output as flat timing does
-(``flow/otr_top/bank_budgets.tcl``), taking the bank's mean clock as its clock
-pin's arrival plus the middle of the view's shortest and longest clock tree path,
-which reads about 10 ps later than flat timing's mean and so errs on the safe side.
-Where an output's share exceeds its budget, the top's RVT cells on its worst paths
-are swapped to LVT in place. The swap keeps every footprint and pin, so no wire is
-routed again. On the release 1.2 layout one output was over, bank 3's
-``b_rsp_valid`` at 607 ps against 580 ps (596.8 ps by flat timing), and 29 cells
-swapped took its path's setup slack at SS from 115 to 190 ps.
+whose logic repair leaves alone once they meet timing. Flat timing is therefore the
+check.
+``flow/otr_top/bank_budgets.tcl`` measures every bank output of a routed top as flat
+timing does and swaps the top's RVT cells on the worst paths of any output over its
+budget to LVT in place, which keeps every footprint and pin. It is not part of the
+flow. Release 1.2's layout needed it (commit 49ba134, where the final report's hook
+sources it) for bank 3's ``b_rsp_valid``, and on the current layout it finds no
+output over budget.
 
 Verification
 ------------

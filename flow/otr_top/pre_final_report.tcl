@@ -2,5 +2,3 @@
 # values of the kit's extraction rules, in kohm/um.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-source [file join [file dirname [info script]] bank_budgets.tcl]
