@@ -1955,15 +1955,15 @@ module otr_tb;
       end
       "reset_both": test_reset_both();
       "exclusive": test_exclusive();
-      "spaced": test_spaced();
-      "bursts": test_bursts();
-      "cpu_bus": test_cpu_bus();
-      "workload": begin
-        test_workload();
+      "spaced": begin
+        test_spaced();
         test_single_id();
         test_single_id_banks();
         test_held_chains();
       end
+      "bursts": test_bursts();
+      "cpu_bus": test_cpu_bus();
+      "workload": test_workload();
       "latency": test_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
