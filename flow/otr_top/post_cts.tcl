@@ -167,6 +167,38 @@ foreach inst $bus_cells {
 }
 puts "otr_top: [llength $bus_cells] CPU bus drivers and repeaters taken to drive 4"
 
+# BANK STATUS OUTPUTS
+# A bank's ready and stray outputs feed registers of its pair tap a few microns away, which the tree clocks
+# later than the bank's own registers, and flat timing found that side asking up to 24 ps of hold of them against
+# the 20 ps that the bank's budget allows (specification, section Bank port budgets). The top's constraints carry
+# no bank budget, so hold repair never sees it. Each of these outputs gets a delay cell on the top's side, which
+# costs setup that these paths have by hundreds of ps. They are kept from later repair, which otherwise took the
+# delay cells of the ready outputs back out for setup.
+set status_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "otr_bank"} {
+        continue
+    }
+    foreach pin {ready stray_r stray_b} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            error "post_cts.tcl: [$inst getName]/$pin drives no net"
+        }
+        insert_buffer -net [$net getName] -buffer_cell HB2xp67_ASAP7_75t_R -buffer_name bank_status_delay \
+            -net_name bank_status
+        incr status_cells
+    }
+}
+if {$status_cells != 24} {
+    error "post_cts.tcl: $status_cells bank status outputs found, not 24"
+}
+foreach inst [$block getInsts] {
+    if {[string match bank_status_delay* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "otr_top: $status_cells bank status outputs delayed on the top's side"
+
 # TIMING REPAIR
 # The port budgets count from the built tree's mean arrival, and the scan swap replaced flops that the first
 # reading of the constraints named, so the constraints are read again now that the tree is there.
