@@ -121,99 +121,99 @@ reason = "the top's own flops are swapped to scan flops after the floorplan and 
 # The rows stand at 8.5 um and every 50 um from there, so that one row lies over each strip, and the ten bumps of
 # a row are centred on the die. Each bump feeds every M9 strap of its net under its pad at three points. Generated from the
 # routed top by:
-#   python3 scripts/power_sources.py --def build/otr_top/final.def --bump-pitch 50 --pad 16 --origin 18.045 8.5 --along-rows
+#   python3 scripts/power_sources.py --def build/otr_top/final.def --bump-pitch 50 --pad 16 --origin 18.882 8.5 --along-rows
 [power]
 macro_mw.fakeregfile_64x64 = 1.0
 sources.VDD = [
   ["M9", 25.000, 3.167], ["M9", 25.000, 8.500], ["M9", 25.000, 13.833], ["M9", 70.000, 3.167],
   ["M9", 70.000, 8.500], ["M9", 70.000, 13.833], ["M9", 115.000, 3.167], ["M9", 115.000, 8.500],
   ["M9", 115.000, 13.833], ["M9", 121.800, 3.167], ["M9", 121.800, 8.500], ["M9", 121.800, 13.833],
-  ["M9", 175.000, 3.167], ["M9", 175.000, 8.500], ["M9", 175.000, 13.833], ["M9", 220.000, 3.167],
-  ["M9", 220.000, 8.500], ["M9", 220.000, 13.833], ["M9", 25.000, 53.167], ["M9", 25.000, 58.500],
-  ["M9", 25.000, 63.833], ["M9", 70.000, 53.167], ["M9", 70.000, 58.500], ["M9", 70.000, 63.833],
-  ["M9", 115.000, 53.167], ["M9", 115.000, 58.500], ["M9", 115.000, 63.833], ["M9", 121.800, 53.167],
-  ["M9", 121.800, 58.500], ["M9", 121.800, 63.833], ["M9", 175.000, 53.167], ["M9", 175.000, 58.500],
-  ["M9", 175.000, 63.833], ["M9", 220.000, 53.167], ["M9", 220.000, 58.500], ["M9", 220.000, 63.833],
-  ["M9", 25.000, 103.167], ["M9", 25.000, 108.500], ["M9", 25.000, 113.833], ["M9", 70.000, 103.167],
-  ["M9", 70.000, 108.500], ["M9", 70.000, 113.833], ["M9", 115.000, 103.167], ["M9", 115.000, 108.500],
-  ["M9", 115.000, 113.833], ["M9", 121.800, 103.167], ["M9", 121.800, 108.500], ["M9", 121.800, 113.833],
-  ["M9", 175.000, 103.167], ["M9", 175.000, 108.500], ["M9", 175.000, 113.833], ["M9", 220.000, 103.167],
-  ["M9", 220.000, 108.500], ["M9", 220.000, 113.833], ["M9", 25.000, 153.167], ["M9", 25.000, 158.500],
-  ["M9", 25.000, 163.833], ["M9", 70.000, 153.167], ["M9", 70.000, 158.500], ["M9", 70.000, 163.833],
-  ["M9", 115.000, 153.167], ["M9", 115.000, 158.500], ["M9", 115.000, 163.833], ["M9", 121.800, 153.167],
-  ["M9", 121.800, 158.500], ["M9", 121.800, 163.833], ["M9", 175.000, 153.167], ["M9", 175.000, 158.500],
+  ["M9", 166.800, 3.167], ["M9", 166.800, 8.500], ["M9", 166.800, 13.833], ["M9", 175.000, 3.167],
+  ["M9", 175.000, 8.500], ["M9", 175.000, 13.833], ["M9", 220.000, 3.167], ["M9", 220.000, 8.500],
+  ["M9", 220.000, 13.833], ["M9", 25.000, 53.167], ["M9", 25.000, 58.500], ["M9", 25.000, 63.833],
+  ["M9", 70.000, 53.167], ["M9", 70.000, 58.500], ["M9", 70.000, 63.833], ["M9", 115.000, 53.167],
+  ["M9", 115.000, 58.500], ["M9", 115.000, 63.833], ["M9", 121.800, 53.167], ["M9", 121.800, 58.500],
+  ["M9", 121.800, 63.833], ["M9", 166.800, 53.167], ["M9", 166.800, 58.500], ["M9", 166.800, 63.833],
+  ["M9", 175.000, 53.167], ["M9", 175.000, 58.500], ["M9", 175.000, 63.833], ["M9", 220.000, 53.167],
+  ["M9", 220.000, 58.500], ["M9", 220.000, 63.833], ["M9", 25.000, 103.167], ["M9", 25.000, 108.500],
+  ["M9", 25.000, 113.833], ["M9", 70.000, 103.167], ["M9", 70.000, 108.500], ["M9", 70.000, 113.833],
+  ["M9", 115.000, 103.167], ["M9", 115.000, 108.500], ["M9", 115.000, 113.833], ["M9", 121.800, 103.167],
+  ["M9", 121.800, 108.500], ["M9", 121.800, 113.833], ["M9", 166.800, 103.167], ["M9", 166.800, 108.500],
+  ["M9", 166.800, 113.833], ["M9", 175.000, 103.167], ["M9", 175.000, 108.500], ["M9", 175.000, 113.833],
+  ["M9", 220.000, 103.167], ["M9", 220.000, 108.500], ["M9", 220.000, 113.833], ["M9", 25.000, 153.167],
+  ["M9", 25.000, 158.500], ["M9", 25.000, 163.833], ["M9", 70.000, 153.167], ["M9", 70.000, 158.500],
+  ["M9", 70.000, 163.833], ["M9", 115.000, 153.167], ["M9", 115.000, 158.500], ["M9", 115.000, 163.833],
+  ["M9", 121.800, 153.167], ["M9", 121.800, 158.500], ["M9", 121.800, 163.833], ["M9", 166.800, 153.167],
+  ["M9", 166.800, 158.500], ["M9", 166.800, 163.833], ["M9", 175.000, 153.167], ["M9", 175.000, 158.500],
   ["M9", 175.000, 163.833], ["M9", 220.000, 153.167], ["M9", 220.000, 158.500], ["M9", 220.000, 163.833],
   ["M9", 25.000, 203.167], ["M9", 25.000, 208.500], ["M9", 25.000, 213.833], ["M9", 70.000, 203.167],
   ["M9", 70.000, 208.500], ["M9", 70.000, 213.833], ["M9", 115.000, 203.167], ["M9", 115.000, 208.500],
   ["M9", 115.000, 213.833], ["M9", 121.800, 203.167], ["M9", 121.800, 208.500], ["M9", 121.800, 213.833],
-  ["M9", 175.000, 203.167], ["M9", 175.000, 208.500], ["M9", 175.000, 213.833], ["M9", 220.000, 203.167],
-  ["M9", 220.000, 208.500], ["M9", 220.000, 213.833], ["M9", 25.000, 253.167], ["M9", 25.000, 258.500],
-  ["M9", 25.000, 263.833], ["M9", 70.000, 253.167], ["M9", 70.000, 258.500], ["M9", 70.000, 263.833],
-  ["M9", 115.000, 253.167], ["M9", 115.000, 258.500], ["M9", 115.000, 263.833], ["M9", 121.800, 253.167],
-  ["M9", 121.800, 258.500], ["M9", 121.800, 263.833], ["M9", 175.000, 253.167], ["M9", 175.000, 258.500],
-  ["M9", 175.000, 263.833], ["M9", 220.000, 253.167], ["M9", 220.000, 258.500], ["M9", 220.000, 263.833],
-  ["M9", 25.000, 303.167], ["M9", 25.000, 308.500], ["M9", 25.000, 313.833], ["M9", 70.000, 303.167],
-  ["M9", 70.000, 308.500], ["M9", 70.000, 313.833], ["M9", 115.000, 303.167], ["M9", 115.000, 308.500],
-  ["M9", 115.000, 313.833], ["M9", 121.800, 303.167], ["M9", 121.800, 308.500], ["M9", 121.800, 313.833],
-  ["M9", 175.000, 303.167], ["M9", 175.000, 308.500], ["M9", 175.000, 313.833], ["M9", 220.000, 303.167],
-  ["M9", 220.000, 308.500], ["M9", 220.000, 313.833], ["M9", 25.000, 353.167], ["M9", 25.000, 358.500],
-  ["M9", 25.000, 363.833], ["M9", 70.000, 353.167], ["M9", 70.000, 358.500], ["M9", 70.000, 363.833],
-  ["M9", 115.000, 353.167], ["M9", 115.000, 358.500], ["M9", 115.000, 363.833], ["M9", 121.800, 353.167],
-  ["M9", 121.800, 358.500], ["M9", 121.800, 363.833], ["M9", 175.000, 353.167], ["M9", 175.000, 358.500],
+  ["M9", 166.800, 203.167], ["M9", 166.800, 208.500], ["M9", 166.800, 213.833], ["M9", 175.000, 203.167],
+  ["M9", 175.000, 208.500], ["M9", 175.000, 213.833], ["M9", 220.000, 203.167], ["M9", 220.000, 208.500],
+  ["M9", 220.000, 213.833], ["M9", 25.000, 253.167], ["M9", 25.000, 258.500], ["M9", 25.000, 263.833],
+  ["M9", 70.000, 253.167], ["M9", 70.000, 258.500], ["M9", 70.000, 263.833], ["M9", 115.000, 253.167],
+  ["M9", 115.000, 258.500], ["M9", 115.000, 263.833], ["M9", 121.800, 253.167], ["M9", 121.800, 258.500],
+  ["M9", 121.800, 263.833], ["M9", 166.800, 253.167], ["M9", 166.800, 258.500], ["M9", 166.800, 263.833],
+  ["M9", 175.000, 253.167], ["M9", 175.000, 258.500], ["M9", 175.000, 263.833], ["M9", 220.000, 253.167],
+  ["M9", 220.000, 258.500], ["M9", 220.000, 263.833], ["M9", 25.000, 303.167], ["M9", 25.000, 308.500],
+  ["M9", 25.000, 313.833], ["M9", 70.000, 303.167], ["M9", 70.000, 308.500], ["M9", 70.000, 313.833],
+  ["M9", 115.000, 303.167], ["M9", 115.000, 308.500], ["M9", 115.000, 313.833], ["M9", 121.800, 303.167],
+  ["M9", 121.800, 308.500], ["M9", 121.800, 313.833], ["M9", 166.800, 303.167], ["M9", 166.800, 308.500],
+  ["M9", 166.800, 313.833], ["M9", 175.000, 303.167], ["M9", 175.000, 308.500], ["M9", 175.000, 313.833],
+  ["M9", 220.000, 303.167], ["M9", 220.000, 308.500], ["M9", 220.000, 313.833], ["M9", 25.000, 353.167],
+  ["M9", 25.000, 358.500], ["M9", 25.000, 363.833], ["M9", 70.000, 353.167], ["M9", 70.000, 358.500],
+  ["M9", 70.000, 363.833], ["M9", 115.000, 353.167], ["M9", 115.000, 358.500], ["M9", 115.000, 363.833],
+  ["M9", 121.800, 353.167], ["M9", 121.800, 358.500], ["M9", 121.800, 363.833], ["M9", 166.800, 353.167],
+  ["M9", 166.800, 358.500], ["M9", 166.800, 363.833], ["M9", 175.000, 353.167], ["M9", 175.000, 358.500],
   ["M9", 175.000, 363.833], ["M9", 220.000, 353.167], ["M9", 220.000, 358.500], ["M9", 220.000, 363.833],
   ["M9", 25.000, 403.167], ["M9", 25.000, 408.500], ["M9", 25.000, 413.833], ["M9", 70.000, 403.167],
   ["M9", 70.000, 408.500], ["M9", 70.000, 413.833], ["M9", 115.000, 403.167], ["M9", 115.000, 408.500],
   ["M9", 115.000, 413.833], ["M9", 121.800, 403.167], ["M9", 121.800, 408.500], ["M9", 121.800, 413.833],
-  ["M9", 175.000, 403.167], ["M9", 175.000, 408.500], ["M9", 175.000, 413.833], ["M9", 220.000, 403.167],
-  ["M9", 220.000, 408.500], ["M9", 220.000, 413.833],
+  ["M9", 166.800, 403.167], ["M9", 166.800, 408.500], ["M9", 166.800, 413.833], ["M9", 175.000, 403.167],
+  ["M9", 175.000, 408.500], ["M9", 175.000, 413.833], ["M9", 220.000, 403.167], ["M9", 220.000, 408.500],
+  ["M9", 220.000, 413.833],
 ]
 sources.VSS = [
   ["M9", 41.600, 3.167], ["M9", 41.600, 8.500], ["M9", 41.600, 13.833], ["M9", 86.600, 3.167],
-  ["M9", 86.600, 8.500], ["M9", 86.600, 13.833], ["M9", 94.800, 3.167], ["M9", 94.800, 8.500],
-  ["M9", 94.800, 13.833], ["M9", 139.800, 3.167], ["M9", 139.800, 8.500], ["M9", 139.800, 13.833],
-  ["M9", 146.600, 3.167], ["M9", 146.600, 8.500], ["M9", 146.600, 13.833], ["M9", 191.600, 3.167],
-  ["M9", 191.600, 8.500], ["M9", 191.600, 13.833], ["M9", 236.600, 3.167], ["M9", 236.600, 8.500],
-  ["M9", 236.600, 13.833], ["M9", 41.600, 53.167], ["M9", 41.600, 58.500], ["M9", 41.600, 63.833],
-  ["M9", 86.600, 53.167], ["M9", 86.600, 58.500], ["M9", 86.600, 63.833], ["M9", 94.800, 53.167],
-  ["M9", 94.800, 58.500], ["M9", 94.800, 63.833], ["M9", 139.800, 53.167], ["M9", 139.800, 58.500],
-  ["M9", 139.800, 63.833], ["M9", 146.600, 53.167], ["M9", 146.600, 58.500], ["M9", 146.600, 63.833],
-  ["M9", 191.600, 53.167], ["M9", 191.600, 58.500], ["M9", 191.600, 63.833], ["M9", 236.600, 53.167],
-  ["M9", 236.600, 58.500], ["M9", 236.600, 63.833], ["M9", 41.600, 103.167], ["M9", 41.600, 108.500],
-  ["M9", 41.600, 113.833], ["M9", 86.600, 103.167], ["M9", 86.600, 108.500], ["M9", 86.600, 113.833],
-  ["M9", 94.800, 103.167], ["M9", 94.800, 108.500], ["M9", 94.800, 113.833], ["M9", 139.800, 103.167],
-  ["M9", 139.800, 108.500], ["M9", 139.800, 113.833], ["M9", 146.600, 103.167], ["M9", 146.600, 108.500],
-  ["M9", 146.600, 113.833], ["M9", 191.600, 103.167], ["M9", 191.600, 108.500], ["M9", 191.600, 113.833],
-  ["M9", 236.600, 103.167], ["M9", 236.600, 108.500], ["M9", 236.600, 113.833], ["M9", 41.600, 153.167],
-  ["M9", 41.600, 158.500], ["M9", 41.600, 163.833], ["M9", 86.600, 153.167], ["M9", 86.600, 158.500],
-  ["M9", 86.600, 163.833], ["M9", 94.800, 153.167], ["M9", 94.800, 158.500], ["M9", 94.800, 163.833],
+  ["M9", 86.600, 8.500], ["M9", 86.600, 13.833], ["M9", 139.800, 3.167], ["M9", 139.800, 8.500],
+  ["M9", 139.800, 13.833], ["M9", 146.600, 3.167], ["M9", 146.600, 8.500], ["M9", 146.600, 13.833],
+  ["M9", 191.600, 3.167], ["M9", 191.600, 8.500], ["M9", 191.600, 13.833], ["M9", 236.600, 3.167],
+  ["M9", 236.600, 8.500], ["M9", 236.600, 13.833], ["M9", 41.600, 53.167], ["M9", 41.600, 58.500],
+  ["M9", 41.600, 63.833], ["M9", 86.600, 53.167], ["M9", 86.600, 58.500], ["M9", 86.600, 63.833],
+  ["M9", 139.800, 53.167], ["M9", 139.800, 58.500], ["M9", 139.800, 63.833], ["M9", 146.600, 53.167],
+  ["M9", 146.600, 58.500], ["M9", 146.600, 63.833], ["M9", 191.600, 53.167], ["M9", 191.600, 58.500],
+  ["M9", 191.600, 63.833], ["M9", 236.600, 53.167], ["M9", 236.600, 58.500], ["M9", 236.600, 63.833],
+  ["M9", 41.600, 103.167], ["M9", 41.600, 108.500], ["M9", 41.600, 113.833], ["M9", 86.600, 103.167],
+  ["M9", 86.600, 108.500], ["M9", 86.600, 113.833], ["M9", 139.800, 103.167], ["M9", 139.800, 108.500],
+  ["M9", 139.800, 113.833], ["M9", 146.600, 103.167], ["M9", 146.600, 108.500], ["M9", 146.600, 113.833],
+  ["M9", 191.600, 103.167], ["M9", 191.600, 108.500], ["M9", 191.600, 113.833], ["M9", 236.600, 103.167],
+  ["M9", 236.600, 108.500], ["M9", 236.600, 113.833], ["M9", 41.600, 153.167], ["M9", 41.600, 158.500],
+  ["M9", 41.600, 163.833], ["M9", 86.600, 153.167], ["M9", 86.600, 158.500], ["M9", 86.600, 163.833],
   ["M9", 139.800, 153.167], ["M9", 139.800, 158.500], ["M9", 139.800, 163.833], ["M9", 146.600, 153.167],
   ["M9", 146.600, 158.500], ["M9", 146.600, 163.833], ["M9", 191.600, 153.167], ["M9", 191.600, 158.500],
   ["M9", 191.600, 163.833], ["M9", 236.600, 153.167], ["M9", 236.600, 158.500], ["M9", 236.600, 163.833],
   ["M9", 41.600, 203.167], ["M9", 41.600, 208.500], ["M9", 41.600, 213.833], ["M9", 86.600, 203.167],
-  ["M9", 86.600, 208.500], ["M9", 86.600, 213.833], ["M9", 94.800, 203.167], ["M9", 94.800, 208.500],
-  ["M9", 94.800, 213.833], ["M9", 139.800, 203.167], ["M9", 139.800, 208.500], ["M9", 139.800, 213.833],
-  ["M9", 146.600, 203.167], ["M9", 146.600, 208.500], ["M9", 146.600, 213.833], ["M9", 191.600, 203.167],
-  ["M9", 191.600, 208.500], ["M9", 191.600, 213.833], ["M9", 236.600, 203.167], ["M9", 236.600, 208.500],
-  ["M9", 236.600, 213.833], ["M9", 41.600, 253.167], ["M9", 41.600, 258.500], ["M9", 41.600, 263.833],
-  ["M9", 86.600, 253.167], ["M9", 86.600, 258.500], ["M9", 86.600, 263.833], ["M9", 94.800, 253.167],
-  ["M9", 94.800, 258.500], ["M9", 94.800, 263.833], ["M9", 139.800, 253.167], ["M9", 139.800, 258.500],
-  ["M9", 139.800, 263.833], ["M9", 146.600, 253.167], ["M9", 146.600, 258.500], ["M9", 146.600, 263.833],
-  ["M9", 191.600, 253.167], ["M9", 191.600, 258.500], ["M9", 191.600, 263.833], ["M9", 236.600, 253.167],
-  ["M9", 236.600, 258.500], ["M9", 236.600, 263.833], ["M9", 41.600, 303.167], ["M9", 41.600, 308.500],
-  ["M9", 41.600, 313.833], ["M9", 86.600, 303.167], ["M9", 86.600, 308.500], ["M9", 86.600, 313.833],
-  ["M9", 94.800, 303.167], ["M9", 94.800, 308.500], ["M9", 94.800, 313.833], ["M9", 139.800, 303.167],
-  ["M9", 139.800, 308.500], ["M9", 139.800, 313.833], ["M9", 146.600, 303.167], ["M9", 146.600, 308.500],
-  ["M9", 146.600, 313.833], ["M9", 191.600, 303.167], ["M9", 191.600, 308.500], ["M9", 191.600, 313.833],
-  ["M9", 236.600, 303.167], ["M9", 236.600, 308.500], ["M9", 236.600, 313.833], ["M9", 41.600, 353.167],
-  ["M9", 41.600, 358.500], ["M9", 41.600, 363.833], ["M9", 86.600, 353.167], ["M9", 86.600, 358.500],
-  ["M9", 86.600, 363.833], ["M9", 94.800, 353.167], ["M9", 94.800, 358.500], ["M9", 94.800, 363.833],
+  ["M9", 86.600, 208.500], ["M9", 86.600, 213.833], ["M9", 139.800, 203.167], ["M9", 139.800, 208.500],
+  ["M9", 139.800, 213.833], ["M9", 146.600, 203.167], ["M9", 146.600, 208.500], ["M9", 146.600, 213.833],
+  ["M9", 191.600, 203.167], ["M9", 191.600, 208.500], ["M9", 191.600, 213.833], ["M9", 236.600, 203.167],
+  ["M9", 236.600, 208.500], ["M9", 236.600, 213.833], ["M9", 41.600, 253.167], ["M9", 41.600, 258.500],
+  ["M9", 41.600, 263.833], ["M9", 86.600, 253.167], ["M9", 86.600, 258.500], ["M9", 86.600, 263.833],
+  ["M9", 139.800, 253.167], ["M9", 139.800, 258.500], ["M9", 139.800, 263.833], ["M9", 146.600, 253.167],
+  ["M9", 146.600, 258.500], ["M9", 146.600, 263.833], ["M9", 191.600, 253.167], ["M9", 191.600, 258.500],
+  ["M9", 191.600, 263.833], ["M9", 236.600, 253.167], ["M9", 236.600, 258.500], ["M9", 236.600, 263.833],
+  ["M9", 41.600, 303.167], ["M9", 41.600, 308.500], ["M9", 41.600, 313.833], ["M9", 86.600, 303.167],
+  ["M9", 86.600, 308.500], ["M9", 86.600, 313.833], ["M9", 139.800, 303.167], ["M9", 139.800, 308.500],
+  ["M9", 139.800, 313.833], ["M9", 146.600, 303.167], ["M9", 146.600, 308.500], ["M9", 146.600, 313.833],
+  ["M9", 191.600, 303.167], ["M9", 191.600, 308.500], ["M9", 191.600, 313.833], ["M9", 236.600, 303.167],
+  ["M9", 236.600, 308.500], ["M9", 236.600, 313.833], ["M9", 41.600, 353.167], ["M9", 41.600, 358.500],
+  ["M9", 41.600, 363.833], ["M9", 86.600, 353.167], ["M9", 86.600, 358.500], ["M9", 86.600, 363.833],
   ["M9", 139.800, 353.167], ["M9", 139.800, 358.500], ["M9", 139.800, 363.833], ["M9", 146.600, 353.167],
   ["M9", 146.600, 358.500], ["M9", 146.600, 363.833], ["M9", 191.600, 353.167], ["M9", 191.600, 358.500],
   ["M9", 191.600, 363.833], ["M9", 236.600, 353.167], ["M9", 236.600, 358.500], ["M9", 236.600, 363.833],
   ["M9", 41.600, 403.167], ["M9", 41.600, 408.500], ["M9", 41.600, 413.833], ["M9", 86.600, 403.167],
-  ["M9", 86.600, 408.500], ["M9", 86.600, 413.833], ["M9", 94.800, 403.167], ["M9", 94.800, 408.500],
-  ["M9", 94.800, 413.833], ["M9", 139.800, 403.167], ["M9", 139.800, 408.500], ["M9", 139.800, 413.833],
-  ["M9", 146.600, 403.167], ["M9", 146.600, 408.500], ["M9", 146.600, 413.833], ["M9", 191.600, 403.167],
-  ["M9", 191.600, 408.500], ["M9", 191.600, 413.833], ["M9", 236.600, 403.167], ["M9", 236.600, 408.500],
-  ["M9", 236.600, 413.833],
+  ["M9", 86.600, 408.500], ["M9", 86.600, 413.833], ["M9", 139.800, 403.167], ["M9", 139.800, 408.500],
+  ["M9", 139.800, 413.833], ["M9", 146.600, 403.167], ["M9", 146.600, 408.500], ["M9", 146.600, 413.833],
+  ["M9", 191.600, 403.167], ["M9", 191.600, 408.500], ["M9", 191.600, 413.833], ["M9", 236.600, 403.167],
+  ["M9", 236.600, 408.500], ["M9", 236.600, 413.833],
 ]
