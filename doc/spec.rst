@@ -1199,12 +1199,13 @@ stands beside the pin in the central channel. From there the tree's upper levels
 run through the channel into the spine and branch to each pair's latitude and to
 each strip. Each bank's ``clk`` pin sits at the middle of its pin edge, and the
 top's tree is balanced to the bank's own insertion delay from its timing view
-(about 155 ps at SS), so that the registers on both sides of a bank port see one
-clock. The tree's own estimate on the current layout puts its sinks 197 to
-392 ps after the root at SS, the bank pins at the early end. Timed flat, the
-banks' registers and the top's have the same mean arrival within about 22 ps
-(the top's at 357 ps at SS, the banks' at 335 to 346 ps), and every bank port
-meets its budget in every placement.
+(about 140 ps at SS, the middle of its shortest and longest clock tree path), so
+that the registers on both sides of a bank port see one clock. Timed flat on the
+current layout, the banks' registers come 25 to 33 ps before the top's at SS (the
+top's mean at 430 ps, the banks' at 397 to 405 ps) and 12 to 19 ps before them at
+FF, and every bank port meets its budget in every placement. Flat timing counts the
+top's port budgets from the mean of all registers, which therefore reads the top's
+input paths about 4 ps shorter of hold than the top's own timing does.
 
 The tree's wires are sized from M5's resistance (about 19 ohm/mm, where the
 platform estimates 51), with BUFx8 to BUFx16f branches and a BUFx24 root, and
@@ -1310,9 +1311,11 @@ With 6 ps after the tree, the routed top's own extraction read the worst end at
 +5.2 ps, so the repair on the routed top did not run, and sign-off read the same
 scan input at +4.5 ps. The repair after the tree therefore keeps 3 ps more than the
 5 ps aim, which costs a few buffers at the tree stage and none on the routed top.
-On the release 1.2 layout the routed top's extraction reads hold at +7.6 ps, the
-top's own run +5.6 ps (at an APB data input, +6.8 ps on ``clk`` paths) and flat
-timing +7.6 ps.
+On the current layout the routed top's extraction reads hold at +7.5 ps, the top's
+own run +7.0 ps and flat timing +2.7 ps, at upstream inputs. Flat timing reads those
+paths about 4 ps shorter of hold, because its reference is the mean of all registers
+and the banks' come earlier than the top's (section Clock structure), so the 5 ps aim
+is not met there.
 
 
 Bank port budgets
@@ -1509,7 +1512,8 @@ forwarded fields at ``m_axi`` and the limits.
        asserted in each cycle of one handshake at minimum length
    * - ``+test=core_reset``
      - a core reset during traffic with the controller model reset too, then a
-       stray R and a stray B to free tags and the stray counters
+       stray R and a stray B to free tags and the stray counters, and strays
+       offered through the sweep after a reset, each counted
    * - ``+test=reset_both``
      - both resets together at minimum length from a random state, and an access
        in the first cycle after
@@ -1517,7 +1521,8 @@ forwarded fields at ``m_axi`` and the limits.
      - exclusive reads and writes answered OKAY, ``AxLOCK`` 0 at ``m_axi``
    * - ``+test=spaced``
      - the controller spaces the beats of two-beat reads, and the R beat rate is
-       measured
+       measured. Then one ID alone, one ID in each bank, and one ID's held chain in
+       each bank, each releasing at least 0.98 R beats and B per cycle
    * - ``+test=bursts``
      - long reads of every burst type split into pieces, long writes forwarded
        whole

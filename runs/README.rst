@@ -287,6 +287,105 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - not recorded
      - 0; drop 1.80%
      - 14,031
+   * - otr_bank
+     - release 1.3 RTL, hand-over with three pointer look-ups (``otr_release_1_3.rst``)
+     - GDS
+     - +17.0 (flow)
+     - 0
+     - -
+     - not recorded
+     - 0
+     - 3,130 of cells before placement; die 92.5 x 94.5 um, over 8,300 um2
+   * - otr_bank
+     - hand-over from the candidate, final flag from the tag table, core 1.02 times as tall as wide
+     - detailed route
+     - not reached
+     - -
+     - -
+     - 159 (M6 149)
+     - 28; 8 shorts left for extraction
+     - 2,829 of cells before placement; die 89.9 x 91.8 um
+   * - otr_bank
+     - the same, core 1.01 times as tall as wide (commit 685c1f3), clean ``make signoff``
+     - GDS, sign-off
+     - +21.1 (flow), sign-off +36.7
+     - 0
+     - sign-off +13.1
+     - 200
+     - 0
+     - 3,102
+   * - otr_top
+     - release 1.3 banks and RTL, tree of BUFx12f and BUFx16f
+     - GDS
+     - +51.1 (flow)
+     - 0
+     - +11.5 (flow), 2,693 hold buffers; clock schedule missed (CPU north +0.2 ps at FF)
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_top
+     - tree of BUFx8 to BUFx16f (commit 94d6d6c), clean ``make signoff``
+     - GDS, sign-off
+     - +34.3 (flow), sign-off +43.6
+     - 0
+     - sign-off +7.0 (969 hold buffers); flat timing +3.1, 10 bank pins outside
+     - not recorded
+     - 0; drop not judged (feed points off the straps)
+     - 13,915
+   * - otr_top
+     - two sizes with a 15 ps CPU bus lead (not kept)
+     - GDS
+     - +35.2 (flow)
+     - 0
+     - +7.4 (flow), 1,071 hold buffers
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_top
+     - HB2 on the banks' status outputs, without do-not-touch
+     - GDS, flat timing
+     - +34.6 (flow)
+     - 0
+     - flat +2.5, 2 bank pins outside (955 hold buffers)
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_top
+     - the same, routed repair to 9 ps (not kept)
+     - GDS, flat timing
+     - +34.6 (flow)
+     - 0
+     - flat +5.0 (496 hold buffers more)
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_top
+     - HB2 on the banks' status outputs, do-not-touch (commit ff49b05)
+     - GDS, flat timing
+     - +33.2 (flow)
+     - 0
+     - flat +2.7, 0 bank pins outside (952 hold buffers)
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_bank
+     - release 1.3, clean ``make signoff`` with the record (commit bcd8236), ``release.rst``
+     - GDS, sign-off
+     - +21.1 (flow), sign-off +36.7
+     - 0
+     - sign-off +13.1
+     - 200
+     - 0; drop 0.55%
+     - 3,102
+   * - otr_top
+     - release 1.3, clean ``make signoff`` with the record (commit bcd8236), ``release.rst``
+     - GDS, sign-off
+     - +33.2 (flow), sign-off +39.5
+     - 0
+     - sign-off +7.0 (952 hold buffers); flat timing +2.7, 0 bank pins outside
+     - not recorded
+     - 0; drop 1.80%
+     - 13,939
 
 Pictures
 --------

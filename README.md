@@ -16,106 +16,112 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 the integration notes in `doc/integration.rst` and the review table in
 `doc/design_review.rst`. Run records are in `runs/`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 changes the top's clock tree, hold repair and CPU bus drive, on the RTL,
-constraints and bank layout of release 1.1. The figures below come from commit 49ba134,
-whose layouts a clean clone rebuilt byte for byte, and from the runs named beside each.
+Release 1.3 mends three faults of release 1.2 in the RTL and lays both levels out again.
+One ID streaming reads got 0.4 R beats per cycle, and one-beat writes 0.33 B per cycle,
+because a bank handed its chain from one tag to the next, and from beat 0 to beat 1,
+through its head flag and candidate register over three edges. Returns taken at `m_axi`
+during the sweep after a core reset were not counted as strays. And a core reset during a
+register read could reload the APB result registers on the `pclk` edge that takes them.
+The figures below come from commit bcd8236, whose layouts a clean clone rebuilt, and from
+the runs named beside each. The commits after bcd8236 add records and documents only.
 
-**Release 1.2 is signed off at both levels and meets its targets.** On a clean clone of
-commit 49ba134 with an empty HOME and no `FLOW_HOME`, `make signoff SIGNOFF_FLAGS=--record`
-gave SIGNOFF PASS at `otr_bank` (28 passed) and at `otr_top` (30 passed), and every
-project check passed: the drop split, the floorplan rules, the routed-flow check, the
-equivalence of both routed netlists with their RTL, the clock schedule, the four-state run,
-scan shift, SLVT share, latency per bank and flat timing, with every bad case failing as it
-must. `signoff/pending` is empty. The runs renewed `runs/signoff.csv`. Runs with `--release` on the same layouts then gave
-SIGNOFF PASS at `otr_bank` (29 passed) and `otr_top` (31 passed), with the record check
-passing at both.
-`make handoff` ran in the clean clone in 51 s. The commits after 49ba134 add records and
-documents only. A first build of this release (commit 00d5de6) missed the top's hold
-and power targets; the run record *Top: clock schedule and hold repair* gives both builds.
+**Release 1.3 is signed off at both levels, and one target of release 1.2 is open.** On a
+clean clone of commit bcd8236 with an empty HOME and no `FLOW_HOME`,
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at `otr_bank` (28 passed) and at
+`otr_top` (30 passed), and the project's checks passed: the drop split, the floorplan
+rules, the routed-flow check, the equivalence of both routed netlists with their RTL, the
+clock schedule, the four-state run, scan shift, SLVT share, latency per bank and flat
+timing, with every bad case failing as it must. `signoff/pending` is empty. Flat timing
+meets setup and hold and every bank budget, but its worst hold, +2.7 ps at upstream inputs,
+is under the 5 ps that release 1.2 reached (+7.6 ps); the top's own run reads those paths at
++7.0 ps. The run record gives the cause and two tries that did not close it. Runs with
+`--release` were not made for this release.
 
-What changed in the top:
+What changed:
 
-- A clock schedule. The registers behind the data inputs, those whose every register lies
-  within two logic cells of the port, are built earlier than the rest of the tree: 20 ps
-  at SS at the AXI ports, 10 ps at the CPU bus, whose first stages are the tree's farthest
-  sinks. Their port buffers are HB4 delay cells. The specification's section Clock
-  structure gives the schedule and its reasons, and `make clock-schedule` holds the routed
-  top to it at SS and FF.
-- Scan chains follow the clock tree's branches, so that a shift path between two leaves
-  shares all but their last buffer.
-- Hold is repaired after the tree to 8 ps beyond the uncertainty, after global routing only
-  where it misses by over 30 ps, and on the routed top to 5 ps where an end still misses.
-  A setup round on the routed top aims at 30 ps.
-- The tree's buffers stand 3 um inside the core's north and south edges, whose rows read
-  the strips' largest static drop.
-- The CPU bus's wire drivers and repeaters are drive 4 instead of drive 8, taken down once
-  the tree is built. The wire sets most of each hop's slew, and the bus drew a fifth of the
-  top's own power.
-- Before the final report, the routed top measures each bank output against its budget as
-  flat timing does, and swaps the RVT cells on the worst paths of any output over it to
-  LVT in place. On this layout that was 29 cells on one path, bank 3's `b_rsp_valid` into
-  a clock gate of the pair 1 tap, which a clean run of commit 5625bd8 had found 16.8 ps over
-  its budget in flat timing.
-- The bank's RTL assertions are checked from the first reset cycle on. `make clean`
-  removes the synthesis stamp, `make handoff` writes the mode constraints only when their
-  inputs change, and the floorplan check finds the installed flow without `FLOW_HOME`.
+- The bank loads the response after a granted waiting one, in its tag or its chain's next
+  tag, straight into its candidate register, ahead of the head flag, and lets a return for
+  the tag that becomes head at the next edge leave on arrival. One ID alone, streaming or
+  waiting in its bank, now gets one R beat and one B per cycle. The chain's next response
+  takes turns with the round robin pick. The specification's section Bank ports gives the
+  new timing.
+- A bank counts a return met while it is not ready as stray, so `STRAY_R` and `STRAY_B`
+  count every return taken at `m_axi` to a tag that is not live, the sweep included.
+- The APB block refuses a request met during the sweep on a level and synchronizer of its
+  own, and loads the result registers only with a rising acknowledge, so a transfer that
+  a core reset leaves waiting ends with PSLVERR and the registers never change while the
+  APB side may take them.
+- The bank's final-piece flag comes from its tag table with the ID, instead of 64 flops,
+  which keeps the bank at 2,829 um2 of cells. Its core is drawn 1.01 times as tall as it
+  is wide, 334 rows as before, and the die is 90.3 x 91.3 um; the top is 262.8 x 417.4 um.
+- The top's tree builder has BUFx8 and BUFx10 besides BUFx12f and BUFx16f, which it needs
+  to build the clock schedule's leads on this netlist.
+- Each bank's ready and stray outputs get a delay cell on the top's side, which keeps the
+  pair taps' hold demand on them within the bank's 20 ps budget.
+- The bank output budget mend of release 1.2 (`flow/otr_top/bank_budgets.tcl`) is no longer
+  part of the flow: this layout has no bank output over its budget. The script runs at
+  commit 49ba134, whose layout needed it.
+- New tests, each seen to fail on release 1.2's RTL: the top bench's one-ID rates in
+  `+test=spaced`, the sweep strays in `+test=core_reset`, the bank bench's held chains and
+  chain turns in `+test=latency`, and the APB crossing bench (`make apb-crossing`), which
+  sweeps the `pclk` phase at 5, 8 and 40 ns.
 
-The work is recorded in the run record *Top: clock schedule and hold repair*, and the
-release runs in *Releases*, section Release 1.2, both in `runs/`.
+The work is recorded in the run record *Release 1.3: chain hand-over, strays in the sweep
+and the APB result* and in *Releases*, section Release 1.3, both in `runs/`.
 
-## Targets of release 1.2
+## Targets of release 1.3
 
-| target | bar | release 1.1 | release 1.2 | run |
+| target | bar | release 1.2 | release 1.3 | run |
 |---|---|---|---|---|
-| top hold buffers (hold repair's) | at most 1,200 | 3,507 | 915 | `make hold-buffers` |
-| all HB delay cells of the top | | 5,261 | 2,941 (1,519 of them port buffers) | `make hold-buffers` |
-| worst hold at FF, top's run | at least +5 ps | +6.2 ps | +5.6 ps | top's whole run |
-| worst hold at FF, flat | at least +5 ps | +2.7 ps | +7.6 ps (est.) | flat timing |
-| worst setup at SS, func, top's run | at least +25 ps | +30.6 ps | +30.7 ps | top's whole run |
-| worst setup at SS, func, flat | at least +25 ps | +39.9 ps | +39.9 ps (est.) | flat timing |
-| worst setup and hold, bank | unchanged | +27.8 / +13.6 ps | +27.8 / +13.6 ps | bank's run |
-| top's power at TT, workload | under 201.5 mW | 201.5 mW | 200.9 mW (est.), 0.66 mW under | top's whole run |
-| top's static drop, VDD / VSS | 2.0% | 1.88% / 1.86% | 1.80% / 1.80% (est.) | top's whole run |
-| drop, bank and top together | 3% | 2.33% / 2.44% | 2.24% / 2.38% (est.) | `check_ir_split.py` |
+| one ID alone, R beats per cycle (2-beat, 16-beat reads) | at least 0.98 | 0.400, 0.400 | 1.000, 1.000 | top's `+test=spaced` |
+| one ID alone, B per cycle | at least 0.98 | 0.333 | 1.000 | top's `+test=spaced` |
+| one ID in each bank, and its held chain, per cycle | at least 0.98 | not run | 1.000 and 1.000 | top's `+test=spaced` |
+| strays counted during the sweep, of 149 taken | 149 and 149 | 86 and 86 | 149 and 149 | top's `+test=core_reset` |
+| APB result changing near its capture, phases | none | 78 of 91 at 8 ns | none of 183 | `make apb-crossing` |
+| top hold buffers (hold repair's) | at most 1,200 | 915 | 952 | `make hold-buffers` |
+| worst hold at FF, top's run | at least +5 ps | +5.6 ps | +7.0 ps | top's whole run |
+| worst hold at FF, flat | at least +5 ps | +7.6 ps | +2.7 ps (est.), missed | flat timing |
+| worst setup at SS, func, top's run | at least +25 ps | +30.7 ps | +39.5 ps | top's whole run |
+| worst setup at SS, func, flat | at least +25 ps | +39.9 ps | +27.5 ps (est.) | flat timing |
+| worst setup and hold, bank | met | +27.8 / +13.6 ps | +36.7 / +13.1 ps | bank's whole run |
+| top's power at TT, workload | under 201.5 mW | 200.9 mW | 198.5 mW (est.) | top's whole run |
+| static drop, bank and top together, VDD / VSS | 3% | 2.24% / 2.38% | 2.12% / 2.31% (est.) | `check_ir_split.py` |
 | bank pins outside their windows | 0 | 0 | 0, both modes, SS and FF, every bank | flat timing |
-| CPU bus | two cycles, slew within 320 ps | two cycles, 176.5 ps | two cycles, at most 183.6 ps anywhere | top's bench, top's whole run |
-| SLVT share | at most 25% | 0% | 0% at both levels | `check_slvt.py` |
-| sign-off | SIGNOFF PASS at both levels | PASS, PASS | PASS, PASS (also with `--release`) | clean clone, release runs |
+| request and release latency | at most 7 cycles | 6 and 6 | 6 and 6 | top's `+test=latency` |
+| sign-off | SIGNOFF PASS at both levels | PASS, PASS | PASS, PASS | clean clone |
 
 Figures marked (est.) rest on the register files' typical-only timing view or on the
 specification's power estimates for them, and are estimates.
 
-The top's worst hold in its own run, +5.6 ps, is at an APB data input into the quota
-block's limit register; the worst on `clk` paths is +6.8 ps. Of the top's power, the clock
-schedule cost the tree 1.5 mW more than release 1.1's and saved 0.43 mW in hold buffers;
-drive 4 on the CPU bus saved 1.7 mW. The power gained over release 1.1 is small (0.3%) and
-comes from the bus alone. The bank's branch coverage fell from 100% to 97.5%, since the
-branch in which its RTL assertions are not yet armed is never taken once a reset has been
-seen.
+The bank's mend costs no power that the figures show: each bank draws 19.44 mW on its own
+workload (19.47 mW in release 1.2), and the top with its banks 198.5 mW, of which the tree
+takes 6.4 mW (7.5 mW). The bank's setup rose to +36.7 ps with its new layout. The top's hold
+buffers are 952 against 915, and every group of the clock schedule is inside its window.
 
 ## Targets and results
 
-Figures from the whole runs of the clean clone of commit 49ba134 (*Releases*, section
-Release 1.2), with flat timing and the project's checks from the same clone.
+Figures from the whole runs of the clean clone of commit bcd8236 (*Releases*, section
+Release 1.3), with flat timing and the project's checks from the same clone.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup: bank +27.8 ps, top +30.7 ps; flat +39.9 ps (est.) | whole runs, flat timing |
-| hold at FF | >= 0 | bank +13.6 ps, top +5.6 ps; flat +7.6 ps (est.) | whole runs, flat timing |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup: bank +36.7 ps, top +39.5 ps; flat +27.5 ps (est.) | whole runs, flat timing |
+| hold at FF | >= 0 | bank +13.1 ps, top +7.0 ps; flat +2.7 ps (est.) | whole runs, flat timing |
 | bank port budgets in all eight placements | inside the windows | 0, both modes, SS and FF, every bank | flat timing |
 | sustained rate, AR / AW / R / W | one per cycle | 1.000 / 1.000 / 0.999 / 1.000 | top's `+test=workload` |
+| rate of one ID alone, R / B | one per cycle | 1.000 / 1.000, in every bank, streaming and waiting | top's `+test=spaced` |
 | request and release latency, any bank | <= 7 cycles | 6 and 6 in every bank; 2 and 3 at the bank's own ports | top's and bank's `+test=latency` |
-| slew at SS (CPU bus included) | <= 320 ps | at most 183.6 ps | top's whole run |
-| static IR drop, bank / top / sum | 1.0% / 2.0% / 3% | VDD 0.44% / 1.80% / 2.24%, VSS 0.58% / 1.80% / 2.38% (est.) | whole runs, `check_ir_split.py` |
+| slew at SS (CPU bus included) | <= 320 ps | at most 193.3 ps | top's whole run |
+| static IR drop, bank / top / sum | 1.0% / 2.0% / 3% | VDD 0.32% / 1.80% / 2.12%, VSS 0.55% / 1.76% / 2.31% (est.) | whole runs, `check_ir_split.py` |
 | SLVT share | <= 25% | 0% at both levels | `check_slvt.py` |
-| outline, top | <= 110,000 um2, 1.5 to 1.7 | 261.1 x 417.4 um, 108,984 um2, 1.60 | top's whole run |
-| outline, bank | <= 8,300 um2 | 89.4 x 91.3 um, 8,161 um2 | bank's whole run |
-| cells | about 275,000 as placed | 251,043 placed (77,771 in the top, 21,659 in each bank), without fillers, taps and decaps; 200,803 synthesized | `check_slvt.py` |
-| power at TT, workload | | top 200.9 mW with each bank at 19.47 mW on its own workload (est.) | whole runs |
-| line and branch coverage, bank / top | 90% | 100% and 97.5% / 99.9% and 98.6% | whole runs |
-| mutants caught, bank / top | 85% | 86.7% (own bench) / 90.0% | whole runs |
+| outline, top | <= 110,000 um2, 1.5 to 1.7 | 262.8 x 417.4 um, 109,683 um2, 1.59 | top's whole run |
+| outline, bank | <= 8,300 um2 | 90.3 x 91.3 um, 8,240 um2 | bank's whole run |
+| cells | about 275,000 as placed | 252,539 placed (78,427 in the top, 21,764 in each bank), without fillers, taps and decaps; 203,498 synthesized | `check_slvt.py` |
+| power at TT, workload | | top 198.5 mW with each bank at 19.44 mW on its own workload (est.) | whole runs |
+| line and branch coverage, bank / top | 90% | 100% and 97.7% / 99.9% and 98.8% | whole runs |
+| mutants caught, bank / top | 85% | 86.7% (own bench) / 93.3% | whole runs |
 
 Figures marked (est.) are estimates, as above.
 
@@ -125,8 +131,8 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks at both
-levels, takes both levels through routing to GDS (the bank first,
+It runs the APB crossing bench and the sign-off command's lock, design, bench, coverage
+and mutant checks at both levels, takes both levels through routing to GDS (the bank first,
 since the top places its views), runs the early sign-off on each placed level, the
 floorplan rules, the routed-flow check against the pending list, the equivalence of each
 routed netlist with its RTL, the top's clock schedule, and the project's own checks
@@ -135,10 +141,11 @@ routed netlist with its RTL, the top's clock schedule, and the project's own che
 
 | target | what it does |
 |---|---|
+| `make apb-crossing` | the APB block alone with the top's reset stages, a core reset landing near the edge that takes the result registers, the `pclk` phase swept at 5, 8 and 40 ns (also in CI) |
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (needs the `rumur` package) |
 | `make otr_bank`, `make otr_top` | synthesis and layout of one level |
 | `make early` | `signoff run --early` on each placed level |
-| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI; on a clean checkout of commit 49ba134 it took 82 minutes: 6 of `make layout`, 4.5 for the bank's run, 46 for the top's and about 25 for the checks); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI; on a clean checkout of commit bcd8236 it took 77 minutes: 5.5 of `make layout`, 4.5 for the bank's run, 44 for the top's and about 23 for the checks); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing` | flat timing of both levels and the bank port budgets in every placement (outside CI, about 25 minutes) |
 | `make handoff` | for both levels GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF and the SDC of each mode, and the CPU bus pin order, in `build/handoff` |
 | `make clock-schedule` | the routed top's clock arrival by register group at SS and FF, held to its clock schedule (also in CI) |
