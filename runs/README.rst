@@ -390,7 +390,7 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
 Pictures
 --------
 
-``make pictures`` drew each routed level of commits 5625bd8 (top) and f225384 (bank) from its final DEF into ``build/pictures``
+``make pictures`` drew each routed level of commit bcd8236 from its final DEF into ``build/pictures``
 (``scripts/unit_picture.py``). The placed standard cells are coloured by unit, the macros
 and banks are grey with their names, and the power grid, fillers, decaps and taps are left
 out. Registers keep their hierarchical names through synthesis, so they give their unit
