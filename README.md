@@ -136,8 +136,8 @@ and mutant checks at both levels, takes both levels through routing to GDS (the 
 since the top places its views), runs the early sign-off on each placed level, the
 floorplan rules, the routed-flow check against the pending list, the equivalence of each
 routed netlist with its RTL, the top's clock schedule, and the project's own checks
-(four-state run, scan shift, SLVT share, latency per bank). A clean run of `.ci/run` with an empty HOME took 27 minutes on this
-15-core machine at commit 660b362. Other targets:
+(four-state run, scan shift, SLVT share, latency per bank). A clean run of `.ci/run` with an empty HOME took 25 minutes on this
+15-core machine at commit 2491323. Other targets:
 
 | target | what it does |
 |---|---|
