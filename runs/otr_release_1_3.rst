@@ -188,5 +188,4 @@ Missed and not checked
   test of the top streams into that case; the bank's bench checks its timing.
 * The 128-cycle bound on how often a waiting response may be passed over, which the bank's
   bench checks, is not derived in the specification; the largest seen is 67.
-* Runs with ``--release`` were not made for release 1.3.
 * The top's hold buffer count comes from a scratch build of the same layout.

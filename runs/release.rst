@@ -86,8 +86,20 @@ with each bad case failing as it must. Lines of the top's run::
 
 The top's hold buffers were 952 (``make hold-buffers`` on the same layout in a scratch
 build), against 915 in release 1.2. Flat timing met setup and hold and every budget, but its
-worst hold, +2.7 ps at upstream inputs, is under the 5 ps of release 1.2, an open item. Runs
-with ``--release`` were not made for this release.
+worst hold, +2.7 ps at upstream inputs, is under the 5 ps of release 1.2, an open item.
+
+Release runs
+~~~~~~~~~~~~
+
+With the record renewed from those runs (``runs/signoff.csv``, commit c3f1c12), both levels
+were taken through ``signoff run signoff/NAME.toml --release`` in the same clone, one at a
+time, each with its own ``--out``::
+
+    SIGNOFF PASS otr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS otr_top: 31 passed; not applicable: frozen, antenna, faults
+
+The record check passed at both (28 and 27 items). Both levels are signed off under the
+release bars.
 
 Release 1.2
 -----------
