@@ -36,7 +36,7 @@ otr_top,bench_single_id_bank_min_per_cycle,1
 otr_top,bench_single_id_long_read_beats_per_cycle,1
 otr_top,bench_single_id_read_beats_per_cycle,1
 otr_top,bench_write_beats_per_cycle,1
-otr_top,cell_area_um2,13939
+otr_top,cell_area_um2,13941
 otr_top,core_area_um2,108308
 otr_top,die_area_um2,109683
 otr_top,die_aspect,1.58857
@@ -45,8 +45,8 @@ otr_top,exceptions,16
 otr_top,hold_slack_ns,0.006995
 otr_top,max_delays_ns,0.909
 otr_top,period_ns,0.909
-otr_top,power_mw,198.469
-otr_top,setup_slack_ns,0.039486
+otr_top,power_mw,198.473
+otr_top,setup_slack_ns,0.038508
 otr_top,synth_cells,55434
 otr_top,timed_endpoints,100384
-otr_top,wire_length_um,1.63935e+06
+otr_top,wire_length_um,1.63936e+06
