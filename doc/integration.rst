@@ -156,7 +156,8 @@ tree must therefore take ``clk`` as a pin with the insertion delay below, so tha
 neighbours' registers are clocked with ours. The figures are the clock arrivals at the
 top's own registers in the top's whole run (``timing/<mode>/<corner>/sta.tsv``), with
 the extracted parasitics and the driving cell above. The spread is the tree's own skew
-over those registers.
+over those registers, with the leads that the clock schedule gives the registers behind
+the data inputs (specification, section Clock schedule).
 
 .. list-table::
    :header-rows: 1
@@ -168,36 +169,35 @@ over those registers.
      - ``pclk``, mean arrival
      - ``pclk``, spread
    * - SS
-     - 351 ps
-     - 23 ps (341 to 364)
-     - 208 ps
-     - 5 ps (206 to 210)
+     - 437 ps
+     - 43 ps (405 to 449)
+     - 218 ps
+     - 13 ps (210 to 223)
    * - TT
-     - 267 ps
-     - 18 ps (259 to 277)
-     - 161 ps
-     - 8 ps (156 to 164)
+     - 334 ps
+     - 38 ps (306 to 344)
+     - 160 ps
+     - 9 ps (153 to 162)
    * - FF
-     - 221 ps
-     - 20 ps (212 to 232)
-     - 134 ps
-     - 10 ps (128 to 138)
+     - 275 ps
+     - 39 ps (250 to 288)
+     - 127 ps
+     - 10 ps (121 to 131)
 
-These count 22,876 registers on ``clk`` and 70 on ``pclk``, and no bank register.
+These count 22,877 registers on ``clk`` and 72 on ``pclk``, and no bank register.
 Modes ``func`` and ``shift`` give the same arrivals.
 
 The top's clock tree log (``4_1_cts.log`` beside the floorplan log, its CTS-0901
-lines) gives the tree at SS with placement parasitics. ``clk`` reaches its sinks 193.3
-to 376.1 ps after the pin, with at most 49.3 ps of slew at a register, and ``pclk``
-214.6 to 216.9 ps after its pin, with at most 23.9 ps. The low end of the ``clk``
+lines) gives the tree at SS with placement parasitics. ``clk`` reaches its sinks 281.5
+to 467.2 ps after the pin, with at most 49.7 ps of slew at a register, and ``pclk``
+226.7 to 236.7 ps after its pin, with at most 27.0 ps. The low end of the ``clk``
 range is the banks' clock pins, which the tree reaches early by the banks' own
-insertion delay. Inside the bank, the tree adds a mean of 162 ps at SS, 119 ps at TT
-and 96 ps at FF, with 27 ps of skew (the bank's whole run). The slew at the clock pins
-at TT is within the kit's 60 ps in the top's whole run, whose clocks check passed
-every item but a stale row of the pending list, and 38.1 ps in the bank (the bank's
-whole run). Flat timing found the banks' registers clocked 10 to 14 ps before the
-top's at SS (329 to 334 ps against 343 ps) and 4 to 8 ps before at FF (206 to 210 ps
-against 214 ps), and met setup and hold in both modes.
+insertion delay. Inside the bank, the tree adds a mean of 143 ps at SS, 105 ps at TT
+and 84 ps at FF, with 26 ps of spread at SS (the bank's whole run). The slew at the
+clock pins at TT is at most 36.0 ps in the top's whole run and 36.2 ps in the bank's,
+within the kit's 60 ps. Flat timing found the banks' registers clocked 25 to 33 ps before the
+top's at SS (397 to 405 ps against 430 ps) and 13 to 21 ps before at FF (248 to 256 ps
+against 268 ps), and met setup and hold in both modes.
 
 The budget outside is the part of the cycle that the neighbour may take. An input
 may arrive that long after the mean clock arrival, and an output leaves the

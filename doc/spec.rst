@@ -1202,10 +1202,11 @@ top's tree is balanced to the bank's own insertion delay from its timing view
 (about 140 ps at SS, the middle of its shortest and longest clock tree path), so
 that the registers on both sides of a bank port see one clock. Timed flat on the
 current layout, the banks' registers come 25 to 33 ps before the top's at SS (the
-top's mean at 430 ps, the banks' at 397 to 405 ps) and 12 to 19 ps before them at
+top's mean at 430 ps, the banks' at 397 to 405 ps) and 13 to 21 ps before them at
 FF, and every bank port meets its budget in every placement. Flat timing counts the
-top's port budgets from the mean of all registers, which therefore reads the top's
-input paths about 4 ps shorter of hold than the top's own timing does.
+top's port budgets from the mean of all registers, 259 ps at FF against the top's
+268 ps, so it reads the top's input paths about 9 ps shorter of hold than the top's
+own timing does (section Hold repair).
 
 The tree's wires are sized from M5's resistance (about 19 ohm/mm, where the
 platform estimates 51), with BUFx8 to BUFx16f branches and a BUFx24 root, and
@@ -1303,19 +1304,22 @@ of over 30 ps are mended, and on the routed top, with extracted parasitics, ever
 end under 5 ps is mended to 5 ps. The estimates before routing put the clock at
 the strips and the spine's ends later at FF than extraction does (by 17 ps on the
 placement estimate and 36 ps on the global routes at a CPU input), so a repair
-to the full margin there pads ends that meet hold once routed. The aim is 5 ps at
-sign-off and in flat timing, not zero. Flat timing counts the port budgets from
-the mean of all registers, the banks' included, which read up to 4 ps earlier at
-FF than the top's own in release 1.1, and a repair to zero left +2.7 ps there.
-With 6 ps after the tree, the routed top's own extraction read the worst end at
-+5.2 ps, so the repair on the routed top did not run, and sign-off read the same
-scan input at +4.5 ps. The repair after the tree therefore keeps 3 ps more than the
-5 ps aim, which costs a few buffers at the tree stage and none on the routed top.
-On the current layout the routed top's extraction reads hold at +7.5 ps, the top's
-own run +7.0 ps and flat timing +2.7 ps, at upstream inputs. Flat timing reads those
-paths about 4 ps shorter of hold, because its reference is the mean of all registers
-and the banks' come earlier than the top's (section Clock structure), so the 5 ps aim
-is not met there.
+to the full margin there pads ends that meet hold once routed. The margin after
+the tree is 3 ps over the 5 ps aim, because the routed top's own extraction reads
+hold up to 0.7 ps better than sign-off does.
+
+The aim is 5 ps at sign-off and in flat timing. Flat timing counts the port
+budgets from the mean of all registers, the banks' included, about 9 ps before
+the top's own mean at FF (section Clock structure), so it reads hold at the input
+registers about 9 ps worse than the top's own timing. The repair on the routed
+top therefore takes the minimum delay of the upstream, memory-side and CPU inputs
+10 ps early, mends only the ends that then miss 5 ps, and keeps 30 ps of setup
+while it does. On the current layout it found 35 such ends and mended 33 with 34
+buffers. The other two are the AW skid registers behind the adder that forms bit
+76 of its data from ``s_axi_awid``, where a delay cell after the adder would also
+lengthen the setup path from the other ID bit. The top's own run reads its worst
+hold, +7.0 ps, between two of its registers, and flat timing reads +5.3 ps at those
+two AW skid registers.
 
 
 Bank port budgets

@@ -22,22 +22,21 @@ with the routed bank in ``build/otr_bank``. Every bank passes in both modes at S
 FF with no pin outside its window. The verdict lines for ``func`` at SS::
 
     mode   corner bank  mean_ns  setup_ns  hold_ns  pin_setup_ns  pin_hold_ns  judged  held  via_port  outside  budget
-    func   slow      0   0.3450    0.0407   0.0348        0.1391       0.1035     623     2        16        0  PASS
-    func   slow      1   0.3451    0.0407   0.0348        0.1244       0.1244     623     2        16        0  PASS
-    func   slow      2   0.3459    0.0408   0.0348        0.1434       0.1143     623     2        16        0  PASS
-    func   slow      3   0.3470    0.0408   0.0348        0.1305       0.1330     623     2        16        0  PASS
-    func   slow      4   0.3537    0.0407   0.0348        0.1399       0.1032     623     2        16        0  PASS
-    func   slow      5   0.3539    0.0407   0.0348        0.1240       0.1322     623     2        16        0  PASS
-    func   slow      6   0.3599    0.0408   0.0348        0.1467       0.1166     623     2        16        0  PASS
-    func   slow      7   0.3601    0.0408   0.0348        0.1361       0.1208     623     2        16        0  PASS
+    func   slow      0   0.4034    0.0275   0.0386        0.1008       0.1333     623     2        16        0  PASS
+    func   slow      1   0.4038    0.0275   0.0386        0.0832       0.1386     623     2        16        0  PASS
+    func   slow      2   0.4037    0.0275   0.0386        0.1276       0.1145     623     2        16        0  PASS
+    func   slow      3   0.4048    0.0275   0.0386        0.1100       0.1463     623     2        16        0  PASS
+    func   slow      4   0.4018    0.0275   0.0386        0.1117       0.1248     623     2        16        0  PASS
+    func   slow      5   0.3999    0.0275   0.0386        0.0755       0.1464     623     2        16        0  PASS
+    func   slow      6   0.3981    0.0275   0.0386        0.0942       0.1120     623     2        16        0  PASS
+    func   slow      7   0.3973    0.0275   0.0386        0.1174       0.1278     623     2        16        0  PASS
 
 and the run's verdict::
 
     flat_timing: budget PASS, 0 bank pins outside their windows in func slow, func fast, shift slow, shift fast
 
-The run timed the top of commit ef0cc7d (its layout rebuilt unchanged by commit
-89157f4) with the bank of commit f225384. The earlier runs on the previous top layouts
-(*Top: new outline, CPU repeaters, hold buffers and grid*) passed as well.
+The run timed the top and the bank of commit 678b285, in the clean ``make signoff`` of
+release 1.4 (*Releases*, section Release 1.4).
 
 Built by::
 
@@ -62,16 +61,16 @@ same x on both edges.
    * - southbound
      - ``cpu_sb_in``
      - ``cpu_sb_out``
-     - 2.256 to 89.488 um
+     - 2.256 to 90.320 um
    * - northbound
      - ``cpu_nb_out``
      - ``cpu_nb_in``
-     - 171.792 to 259.024 um
+     - 172.560 to 260.688 um
 
 Every pin is on M7, whose tracks are 0.064 um apart. Of the 399 steps between the pins
-of one bus, 262 (southbound) or 260 (northbound) are 0.192 um, 131 or 133 are 0.128 um,
-and six are 3.264 to 3.392 um, where the pins skip the M7 tracks under the M9 straps.
-That is 0.219 um on average over the bus, and 0.171 um without the six skips. Each bit
+of one bus, 276 (southbound) or 274 (northbound) are 0.192 um, 117 or 119 are 0.128 um,
+and six are 3.200 to 3.392 um, where the pins skip the M7 tracks under the M9 straps.
+That is 0.221 um on average over the bus, and 0.173 um without the six skips. Each bit
 passes one flop in the strip at each edge and is taken by the receiver two cycles after
 it was taken from the input pin, which the bench's ``+test=cpu_bus`` run checks for
 every bit.
@@ -98,8 +97,9 @@ and prints the latency to each. From the top's whole sign-off run
     FIGURE request_latency_max_cycles 6
     FIGURE release_latency_max_cycles 6
 
-The limit is 7 cycles on both paths. The bank's whole sign-off run printed the same
-lines (``build/signoff/otr_bank/bench/run.test=latency,seed=12.log``).
+The limit is 7 cycles on both paths. The bank's own bench, in the bank's whole sign-off
+run, reads 2 and 3 cycles between the bank's own ports
+(``build/signoff/otr_bank/bench/run.test=latency,seed=7.log``).
 
 Built by ``make bench``, which writes the log to
 ``build/signoff/otr_top.bench/bench``.
@@ -108,10 +108,10 @@ Flat timing
 -----------
 
 From the same run as the budgets above (``build/flat_timing/summary.txt``), in ps.
-Over all endpoints the worst slack was +39.9 ps for setup (``func`` at SS) and +2.7 ps
-for hold (FF), both on paths of the top. Each figure below is the worst of the bank's
-own registers and of the paths through its pins, and the last column but one gives the
-pins alone at SS in ``func``. At SS the worst paths lie inside the bank and are the
+Over all endpoints the worst slack was +27.5 ps for setup (``func`` at SS), inside the
+banks, and +5.3 ps for hold (FF), at two input registers of the top. Each figure below
+is the worst of the bank's own registers and of the paths through its pins, and the
+last column but one gives the pins alone at SS in ``func``. At SS the worst paths lie inside the bank and are the
 same in every placement. The budget column covers both modes at both corners.
 
 .. list-table::
@@ -125,60 +125,60 @@ same in every placement. The budget column covers both modes at both corners.
      - pins, ``func`` SS
      - budget
    * - 0
-     - +40.7 / +34.8
-     - +291.6 / +14.2
-     - +5,594 / +34.8
-     - +5,746 / +14.2
-     - +139.1 / +103.5
+     - +27.5 / +38.6
+     - +290.8 / +14.9
+     - +5,584 / +38.6
+     - +5,745 / +14.9
+     - +100.8 / +133.3
      - PASS
    * - 1
-     - +40.7 / +34.8
-     - +295.0 / +14.2
-     - +5,579 / +34.8
-     - +5,750 / +14.2
-     - +124.4 / +124.4
+     - +27.5 / +38.6
+     - +292.2 / +14.9
+     - +5,557 / +38.6
+     - +5,747 / +14.9
+     - +83.2 / +138.6
      - PASS
    * - 2
-     - +40.8 / +34.8
-     - +319.1 / +14.2
-     - +5,601 / +34.8
-     - +5,774 / +14.2
-     - +143.4 / +114.3
+     - +27.5 / +38.6
+     - +333.3 / +14.9
+     - +5,632 / +38.6
+     - +5,788 / +14.9
+     - +127.6 / +114.5
      - PASS
    * - 3
-     - +40.8 / +34.8
-     - +317.2 / +14.2
-     - +5,605 / +34.8
-     - +5,772 / +14.2
-     - +130.5 / +133.0
+     - +27.5 / +38.6
+     - +304.9 / +14.9
+     - +5,584 / +38.6
+     - +5,760 / +14.9
+     - +110.0 / +146.3
      - PASS
    * - 4
-     - +40.7 / +34.8
-     - +335.9 / +14.2
-     - +5,654 / +34.8
-     - +5,802 / +14.2
-     - +139.9 / +103.2
+     - +27.5 / +38.6
+     - +335.8 / +14.9
+     - +5,627 / +38.6
+     - +5,790 / +14.9
+     - +111.7 / +124.8
      - PASS
    * - 5
-     - +40.7 / +34.8
-     - +324.3 / +14.2
-     - +5,618 / +34.8
-     - +5,779 / +14.2
-     - +124.0 / +132.2
+     - +27.5 / +38.6
+     - +310.8 / +14.9
+     - +5,603 / +38.6
+     - +5,765 / +14.9
+     - +75.5 / +146.4
      - PASS
    * - 6
-     - +40.8 / +34.8
-     - +309.2 / +14.2
-     - +5,601 / +34.8
-     - +5,764 / +14.2
-     - +146.7 / +116.6
+     - +27.5 / +38.6
+     - +288.5 / +14.9
+     - +5,566 / +38.6
+     - +5,743 / +14.9
+     - +94.2 / +112.0
      - PASS
    * - 7
-     - +40.8 / +34.8
-     - +300.5 / +14.2
-     - +5,591 / +34.8
-     - +5,755 / +14.2
-     - +136.1 / +120.8
+     - +27.5 / +38.6
+     - +297.1 / +14.9
+     - +5,578 / +38.6
+     - +5,752 / +14.9
+     - +117.4 / +127.8
      - PASS
 
 Every slack here rests on the register files' typical-only timing views and is an
