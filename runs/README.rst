@@ -386,11 +386,47 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - not recorded
      - 0; drop 1.80%
      - 13,939
+   * - otr_top
+     - minimum input delay -4 ps during the repair after the tree (not kept, ``otr_top_flat_hold.rst``)
+     - GDS, flat timing
+     - +33.6 (flow)
+     - 0
+     - flat +3.2 (990 hold buffers)
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_top
+     - routed hold repair with the inputs 10 ps early, missing ends only (not kept)
+     - GDS
+     - +22.8 (flow)
+     - 0
+     - +5.2 (flow, inputs 10 ps early), 988 hold buffers
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_top
+     - the same with 30 ps of setup kept (kept, commit 678b285)
+     - GDS, flat timing
+     - +38.4 (flow)
+     - 0
+     - flat +5.3, 0 bank pins outside (986 hold buffers)
+     - not recorded
+     - 0
+     - not recorded
+   * - otr_top
+     - release 1.4, clean ``make signoff`` with the record (commit 678b285), ``release.rst``
+     - GDS, sign-off
+     - +38.4 (flow), sign-off +38.5
+     - 0
+     - sign-off +7.0 (986 hold buffers); flat timing +5.3, 0 bank pins outside
+     - not recorded
+     - 0; drop 1.80%
+     - 13,941
 
 Pictures
 --------
 
-``make pictures`` drew each routed level of commit bcd8236 from its final DEF into ``build/pictures``
+``make pictures`` drew each routed level of commit 678b285 from its final DEF into ``build/pictures``
 (``scripts/unit_picture.py``). The placed standard cells are coloured by unit, the macros
 and banks are grey with their names, and the power grid, fillers, decaps and taps are left
 out. Registers keep their hierarchical names through synthesis, so they give their unit
