@@ -1276,8 +1276,7 @@ A lead at the strips can only be had by delaying every other sink. A target of
 -25 ps at every data input, the strips included, made the whole tree about 15 ps
 later (its latest sink at 420 ps at SS, against 405 ps in release 1.1), which
 costs hold at every input through the derate and adds clock power. The CPU bus
-therefore gets just enough to come before the mean at FF, and the latest sink
-came at 391 ps. The port buffers of the data inputs are HB4 delay
+therefore gets just enough to come before the mean at FF. The port buffers of the data inputs are HB4 delay
 cells, which cover most of the remaining hold in the one cell that every port has
 anyway.
 
@@ -1288,7 +1287,8 @@ the 410 ps budget and the uncertainty) and gives up the lead and the delay cell
 SS (the upstream write data). The registers' own paths into the front end, the
 merge and the return taps gain the lead. The worst setup paths of the top are the ready inputs into the clock
 gates of the arbiter's input buffers, which the schedule does not move. They
-ended the routed top at +21.7 ps and are mended on the routed top.
+are mended on the routed top, whose repair aims at 30 ps of setup, and sign-off
+reads them at +38.5 ps (``s_axi_rready``).
 
 The routed top holds the schedule to the windows of ``flow/otr_top/clock_schedule.txt``
 (data input groups before the mean at SS and FF, inside the 45 ps that the
