@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is built from commit 678b285. Its RTL, constraints, bank layout and top
+floorplan, placement and tree are those of release 1.3. Only the routed top's last hold
+repair changed, so that flat timing reads the input registers' hold above 5 ps (*Top:
+input hold in flat timing*).
+
+Clean sign-off with the record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit 678b285 in a folder of its own, built with ``env -i`` (no
+``FLOW_HOME``) and an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--record``: both levels
+from synthesis to GDS in 6.5 minutes, with the same final DEF at the top as the scratch
+run that chose the repair and the same bank DEF as release 1.3, then the whole sign-off
+at the bank (5.5 minutes) and at the top (58 minutes), the drop split and the project's
+checks (25 minutes). It took 5,851 s and ended with exit 0::
+
+    SIGNOFF PASS otr_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS otr_top: 30 passed; not applicable: frozen, antenna, faults, record
+    check_ir_split: VDD bank 0.32 % + top 1.80 % = 2.12 % (at most 3.0 %) PASS
+    check_ir_split: VSS bank 0.55 % + top 1.76 % = 2.31 % (at most 3.0 %) PASS
+    check_floorplan otr_bank: PASS (0 misses)
+    check_floorplan otr_top: PASS (0 misses)
+    check_flow: PASS, otr_bank
+    check_flow: PASS, otr_top
+    Verdict: EQUIVALENT (exit 0)          (both levels' routed netlists)
+    clock_arrival: PASS
+    flat_timing: slack PASS, worst setup 0.0275 ns, worst hold 0.0053 ns
+    flat_timing: budget PASS, 0 bank pins outside their windows in func slow, func fast, shift slow, shift fast
+
+with each bad case failing as it must. Lines of the top's run::
+
+    PASS  bench        16 of 16 items passed, 146 s
+    PASS  slack        42 of 42 items passed, 509 s
+    PASS  gatesim      24 of 24 items passed, 607 s
+    PASS  power        4 of 4 items passed, 916 s
+    PASS  ir           2 of 2 items passed, 1252 s
+    PASS  mutants      2 of 2 items passed, 1629 s
+    PASS  drc          3 of 3 items passed, 1992 s
+    PASS  clocks       16 of 16 items passed, 3481 s
+    PASS  sdc          23 of 23 items passed, 3486 s
+    SIGNOFF PASS otr_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - top
+   * - setup slack, ``func`` SS
+     - +36.7 ps
+     - +38.5 ps (est.)
+   * - hold slack, FF
+     - +13.1 ps
+     - +7.0 ps (est.)
+   * - power at TT, workload
+     - 19.44 mW (est.)
+     - 198.5 mW (est.), clock 6.4 mW
+   * - static drop
+     - 0.55%
+     - 1.80%
+   * - port skew, clock slew at TT
+     - 19.4 ps, 36.2 ps
+     - 31.6 ps, 36.0 ps
+   * - worst slew at SS
+     - within 320 ps
+     - 193.3 ps
+   * - die
+     - 90.3 x 91.3 um, 8,240 um2
+     - 262.8 x 417.4 um, 109,683 um2, 1.59
+   * - placed cells, cell area
+     - 21,764, 3,102 um2
+     - 78,461, 13,941 um2
+   * - line and branch coverage
+     - 100%, 97.7%
+     - 99.9%, 98.8%
+   * - mutants caught, all and control
+     - 86.7%, 95.0%
+     - 93.3%, 90.0%
+
+The top's hold buffers are 986 (``make hold-buffers`` on the same layout in a scratch
+build), 34 more than in release 1.3. Flat timing met setup and hold and every budget.
+
+Release runs
+~~~~~~~~~~~~
+
+With the record renewed from those runs (``runs/signoff.csv``, commit de79f57), both levels
+were taken through ``signoff run signoff/NAME.toml --release`` in the same clone, one at a
+time, each with its own ``--out``::
+
+    SIGNOFF PASS otr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS otr_top: 31 passed; not applicable: frozen, antenna, faults
+
+The record check passed at both (28 and 27 items). Both levels are signed off under the
+release bars.
+
 Release 1.3
 -----------
 

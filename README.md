@@ -16,31 +16,33 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 the integration notes in `doc/integration.rst` and the review table in
 `doc/design_review.rst`. Run records are in `runs/`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 mends three faults of release 1.2 in the RTL and lays both levels out again.
-One ID streaming reads got 0.4 R beats per cycle, and one-beat writes 0.33 B per cycle,
-because a bank handed its chain from one tag to the next, and from beat 0 to beat 1,
-through its head flag and candidate register over three edges. Returns taken at `m_axi`
-during the sweep after a core reset were not counted as strays. And a core reset during a
-register read could reload the APB result registers on the `pclk` edge that takes them.
-The figures below come from commit bcd8236, whose layouts a clean clone rebuilt, and from
-the runs named beside each. The commits after bcd8236 add records and documents only.
+Release 1.4 mends three faults of release 1.2 in the RTL, lays both levels out again and
+closes every target. One ID streaming reads got 0.4 R beats per cycle, and one-beat writes
+0.33 B per cycle, because a bank handed its chain from one tag to the next, and from beat 0
+to beat 1, through its head flag and candidate register over three edges. Returns taken at
+`m_axi` during the sweep after a core reset were not counted as strays. And a core reset
+during a register read could reload the APB result registers on the `pclk` edge that takes
+them. Release 1.3 carried these mends but left flat timing's worst hold at +2.7 ps, under
+the 5 ps target. Release 1.4 is release 1.3 with the routed top's last hold repair changed,
+and flat timing reads +5.3 ps. The figures below come from commit 678b285, whose layouts a clean
+clone rebuilt, and from the runs named beside each. The commits after 678b285 add records
+and documents only.
 
-**Release 1.3 is signed off at both levels, and one target of release 1.2 is open.** On a
-clean clone of commit bcd8236 with an empty HOME and no `FLOW_HOME`,
+**Release 1.4 is signed off at both levels, and every target below is met.** On a clean
+clone of commit 678b285 with an empty HOME and no `FLOW_HOME`,
 `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at `otr_bank` (28 passed) and at
 `otr_top` (30 passed), and the project's checks passed: the drop split, the floorplan
 rules, the routed-flow check, the equivalence of both routed netlists with their RTL, the
 clock schedule, the four-state run, scan shift, SLVT share, latency per bank and flat
 timing, with every bad case failing as it must. `signoff/pending` is empty. Flat timing
-meets setup and hold and every bank budget, but its worst hold, +2.7 ps at upstream inputs,
-is under the 5 ps that release 1.2 reached (+7.6 ps); the top's own run reads those paths at
-+7.0 ps. The run record gives the cause and two tries that did not close it. Runs with
-`--release` on the same layouts gave SIGNOFF PASS at `otr_bank` (29 passed) and `otr_top`
-(31 passed), with the record check passing at both.
+meets setup and hold and every bank budget, with its worst hold at +5.3 ps, 0.3 ps over the
+target, at two registers of the upstream port.
+Runs with `--release` on the same layouts gave SIGNOFF PASS at `otr_bank` (29 passed) and
+`otr_top` (31 passed), with the record check passing at both.
 
-What changed:
+What changed since release 1.2:
 
 - The bank loads the response after a granted waiting one, in its tag or its chain's next
   tag, straight into its candidate register, ahead of the head flag, and lets a return for
@@ -61,6 +63,11 @@ What changed:
   to build the clock schedule's leads on this netlist.
 - Each bank's ready and stray outputs get a delay cell on the top's side, which keeps the
   pair taps' hold demand on them within the bank's 20 ps budget.
+- The routed top's last hold repair takes the data inputs' minimum delay 10 ps early and
+  mends only the ends that then miss 5 ps, keeping 30 ps of setup. Flat timing counts the
+  input budgets from the mean of all registers, which the banks' earlier registers put
+  about 9 ps before the top's own mean at FF, so it reads input hold that much worse than
+  the top's own timing. The repair added 34 hold buffers (986 in all).
 - The bank output budget mend of release 1.2 (`flow/otr_top/bank_budgets.tcl`) is no longer
   part of the flow: this layout has no bank output over its budget. The script runs at
   commit 49ba134, whose layout needed it.
@@ -69,49 +76,51 @@ What changed:
   chain turns in `+test=latency`, and the APB crossing bench (`make apb-crossing`), which
   sweeps the `pclk` phase at 5, 8 and 40 ns.
 
-The work is recorded in the run record *Release 1.3: chain hand-over, strays in the sweep
-and the APB result* and in *Releases*, section Release 1.3, both in `runs/`.
+The work is recorded in the run records *Release 1.3: chain hand-over, strays in the sweep
+and the APB result* and *Top: input hold in flat timing*, and in *Releases*, sections
+Release 1.3 and Release 1.4, all in `runs/`.
 
-## Targets of release 1.3
+## Targets of release 1.4
 
-| target | bar | release 1.2 | release 1.3 | run |
-|---|---|---|---|---|
-| one ID alone, R beats per cycle (2-beat, 16-beat reads) | at least 0.98 | 0.400, 0.400 | 1.000, 1.000 | top's `+test=spaced` |
-| one ID alone, B per cycle | at least 0.98 | 0.333 | 1.000 | top's `+test=spaced` |
-| one ID in each bank, and its held chain, per cycle | at least 0.98 | not run | 1.000 and 1.000 | top's `+test=spaced` |
-| strays counted during the sweep, of 149 taken | 149 and 149 | 86 and 86 | 149 and 149 | top's `+test=core_reset` |
-| APB result changing near its capture, phases | none | 78 of 91 at 8 ns | none of 183 | `make apb-crossing` |
-| top hold buffers (hold repair's) | at most 1,200 | 915 | 952 | `make hold-buffers` |
-| worst hold at FF, top's run | at least +5 ps | +5.6 ps | +7.0 ps | top's whole run |
-| worst hold at FF, flat | at least +5 ps | +7.6 ps | +2.7 ps (est.), missed | flat timing |
-| worst setup at SS, func, top's run | at least +25 ps | +30.7 ps | +39.5 ps | top's whole run |
-| worst setup at SS, func, flat | at least +25 ps | +39.9 ps | +27.5 ps (est.) | flat timing |
-| worst setup and hold, bank | met | +27.8 / +13.6 ps | +36.7 / +13.1 ps | bank's whole run |
-| top's power at TT, workload | under 201.5 mW | 200.9 mW | 198.5 mW (est.) | top's whole run |
-| static drop, bank and top together, VDD / VSS | 3% | 2.24% / 2.38% | 2.12% / 2.31% (est.) | `check_ir_split.py` |
-| bank pins outside their windows | 0 | 0 | 0, both modes, SS and FF, every bank | flat timing |
-| request and release latency | at most 7 cycles | 6 and 6 | 6 and 6 | top's `+test=latency` |
-| sign-off | SIGNOFF PASS at both levels | PASS, PASS | PASS, PASS | clean clone |
+| target | bar | release 1.2 | release 1.3 | release 1.4 | run |
+|---|---|---|---|---|---|
+| one ID alone, R beats per cycle (2-beat, 16-beat reads) | at least 0.98 | 0.400, 0.400 | 1.000, 1.000 | 1.000, 1.000 | top's `+test=spaced` |
+| one ID alone, B per cycle | at least 0.98 | 0.333 | 1.000 | 1.000 | top's `+test=spaced` |
+| one ID in each bank, and its held chain, per cycle | at least 0.98 | not run | 1.000 and 1.000 | 1.000 and 1.000 | top's `+test=spaced` |
+| strays counted during the sweep, of 149 taken | 149 and 149 | 86 and 86 | 149 and 149 | 149 and 149 | top's `+test=core_reset` |
+| APB result changing near its capture, phases | none | 78 of 91 at 8 ns | none of 183 | none of 183 | `make apb-crossing` |
+| top hold buffers (hold repair's) | at most 1,200 | 915 | 952 | 986 | `make hold-buffers` |
+| worst hold at FF, top's run | at least +5 ps | +5.6 ps | +7.0 ps | +7.0 ps | top's whole run |
+| worst hold at FF, flat | at least +5 ps | +7.6 ps | +2.7 ps (est.), missed | +5.3 ps (est.) | flat timing |
+| worst setup at SS, func, top's run | at least +25 ps | +30.7 ps | +39.5 ps | +38.5 ps | top's whole run |
+| worst setup at SS, func, flat | at least +25 ps | +39.9 ps | +27.5 ps (est.) | +27.5 ps (est.) | flat timing |
+| worst setup and hold, bank | met | +27.8 / +13.6 ps | +36.7 / +13.1 ps | +36.7 / +13.1 ps | bank's whole run |
+| top's power at TT, workload | under 201.5 mW | 200.9 mW | 198.5 mW (est.) | 198.5 mW (est.) | top's whole run |
+| static drop, bank and top together, VDD / VSS | 3% | 2.24% / 2.38% | 2.12% / 2.31% (est.) | 2.12% / 2.31% (est.) | `check_ir_split.py` |
+| bank pins outside their windows | 0 | 0 | 0 | 0, both modes, SS and FF, every bank | flat timing |
+| request and release latency | at most 7 cycles | 6 and 6 | 6 and 6 | 6 and 6 | top's `+test=latency` |
+| sign-off | SIGNOFF PASS at both levels | PASS, PASS | PASS, PASS | PASS, PASS | clean clone |
 
 Figures marked (est.) rest on the register files' typical-only timing view or on the
-specification's power estimates for them, and are estimates.
+specification's power estimates for them, and are estimates. The release 1.3 column comes
+from the clean clone of commit bcd8236.
 
 The bank's mend costs no power that the figures show: each bank draws 19.44 mW on its own
 workload (19.47 mW in release 1.2), and the top with its banks 198.5 mW, of which the tree
-takes 6.4 mW (7.5 mW). The bank's setup rose to +36.7 ps with its new layout. The top's hold
-buffers are 952 against 915, and every group of the clock schedule is inside its window.
+takes 6.4 mW (7.5 mW). The bank's setup rose to +36.7 ps with its new layout. Every group of
+the clock schedule is inside its window.
 
 ## Targets and results
 
-Figures from the whole runs of the clean clone of commit bcd8236 (*Releases*, section
-Release 1.3), with flat timing and the project's checks from the same clone.
+Figures from the whole runs of the clean clone of commit 678b285 (*Releases*, section
+Release 1.4), with flat timing and the project's checks from the same clone.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup: bank +36.7 ps, top +39.5 ps; flat +27.5 ps (est.) | whole runs, flat timing |
-| hold at FF | >= 0 | bank +13.1 ps, top +7.0 ps; flat +2.7 ps (est.) | whole runs, flat timing |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup: bank +36.7 ps, top +38.5 ps; flat +27.5 ps (est.) | whole runs, flat timing |
+| hold at FF | >= 0 | bank +13.1 ps, top +7.0 ps; flat +5.3 ps (est.) | whole runs, flat timing |
 | bank port budgets in all eight placements | inside the windows | 0, both modes, SS and FF, every bank | flat timing |
-| sustained rate, AR / AW / R / W | one per cycle | 1.000 / 1.000 / 0.999 / 1.000 | top's `+test=workload` |
+| sustained rate, AR / AW / R / W | one per cycle | 1.000 / 1.000 / 1.000 / 1.000 | top's `+test=workload` |
 | rate of one ID alone, R / B | one per cycle | 1.000 / 1.000, in every bank, streaming and waiting | top's `+test=spaced` |
 | request and release latency, any bank | <= 7 cycles | 6 and 6 in every bank; 2 and 3 at the bank's own ports | top's and bank's `+test=latency` |
 | slew at SS (CPU bus included) | <= 320 ps | at most 193.3 ps | top's whole run |
@@ -119,7 +128,7 @@ Release 1.3), with flat timing and the project's checks from the same clone.
 | SLVT share | <= 25% | 0% at both levels | `check_slvt.py` |
 | outline, top | <= 110,000 um2, 1.5 to 1.7 | 262.8 x 417.4 um, 109,683 um2, 1.59 | top's whole run |
 | outline, bank | <= 8,300 um2 | 90.3 x 91.3 um, 8,240 um2 | bank's whole run |
-| cells | about 275,000 as placed | 252,539 placed (78,427 in the top, 21,764 in each bank), without fillers, taps and decaps; 203,498 synthesized | `check_slvt.py` |
+| cells | about 275,000 as placed | 252,573 placed (78,461 in the top, 21,764 in each bank), without fillers, taps and decaps; 203,498 synthesized | `check_slvt.py` |
 | power at TT, workload | | top 198.5 mW with each bank at 19.44 mW on its own workload (est.) | whole runs |
 | line and branch coverage, bank / top | 90% | 100% and 97.7% / 99.9% and 98.8% | whole runs |
 | mutants caught, bank / top | 85% | 86.7% (own bench) / 93.3% | whole runs |
@@ -146,7 +155,7 @@ routed netlist with its RTL, the top's clock schedule, and the project's own che
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (needs the `rumur` package) |
 | `make otr_bank`, `make otr_top` | synthesis and layout of one level |
 | `make early` | `signoff run --early` on each placed level |
-| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI; on a clean checkout of commit bcd8236 it took 77 minutes: 5.5 of `make layout`, 4.5 for the bank's run, 44 for the top's and about 23 for the checks); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI; on a clean checkout of commit 678b285 it took 98 minutes: 6.5 of `make layout`, 5.5 for the bank's run, 58 for the top's and about 25 for the checks); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing` | flat timing of both levels and the bank port budgets in every placement (outside CI, about 25 minutes) |
 | `make handoff` | for both levels GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF and the SDC of each mode, and the CPU bus pin order, in `build/handoff` |
 | `make clock-schedule` | the routed top's clock arrival by register group at SS and FF, held to its clock schedule (also in CI) |
