@@ -147,7 +147,7 @@ since the top places its views), runs the early sign-off on each placed level, t
 floorplan rules, the routed-flow check against the pending list, the equivalence of each
 routed netlist with its RTL, the top's clock schedule, and the project's own checks
 (four-state run, scan shift, SLVT share, latency per bank). A clean run of `.ci/run` with an empty HOME took 25 minutes on this
-15-core machine at commit 2491323. Other targets:
+15-core machine at commit 28e894f. Other targets:
 
 | target | what it does |
 |---|---|
