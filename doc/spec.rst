@@ -280,7 +280,9 @@ Release rules
   transactions at any beat.
 * When the last beat of a read tag leaves the bank, the tag is freed, a credit is
   returned to the front end and the tag's next, if any, becomes head. The next
-  tag's beats may leave from the following cycle.
+  tag's beats may leave from the following cycle, or from the third cycle after it
+  where the last beat left on arrival and the next tag's first beat had come back
+  before that beat.
 * A B is released when its write tag is the head of its chain. The tag is then
   freed in the same way.
 * A bank sends an R beat or a B only with a credit for the top's 4-entry response
