@@ -538,7 +538,8 @@ A transfer gets PSLVERR, and nothing changes, in these cases:
 
 Every other transfer gets OKAY. Wait states are free, but a transfer with
 ``core_ready`` = 1 and no reset takes at most 16 ``pclk`` cycles, from its setup
-phase to the cycle with ``apb_pready`` high, both included. A transfer that meets
+phase to the cycle with ``apb_pready`` high, both included, with ``clk`` at its
+909 ps period and ``pclk`` at 5.0 ns or slower. A transfer that meets
 a core reset is described in the specification, section Resets.
 
 A limit is in force for every request forwarded after the transfer that wrote it

@@ -38,6 +38,7 @@ module otr_memory_model
     longint     ready_at;
     bit         lock;
     bit         started;
+    bit         behind;                 // earlier read of a swapped pair, waits for its partner
   } read_job_t;
 
   typedef struct {
@@ -50,6 +51,7 @@ module otr_memory_model
     logic [8:0] id;
     longint     ready_at;
     bit         lock;
+    bit         behind;
   } response_job_t;
 
   read_job_t     reads[$];
@@ -63,6 +65,10 @@ module otr_memory_model
   longint        now;
   bit            junk_shown;
   int            release_edge;          // edges since rst_n rose while release strays are offered, -1 when idle
+  bit            swap_read_open;        // the next read completes a pair
+  logic [8:0]    swap_read_id;
+  bit            swap_write_open;
+  logic [8:0]    swap_write_id;
 
   initial begin
     m_axi_arready = 1'b0;
@@ -91,6 +97,8 @@ module otr_memory_model
     r_current = -1;
     r_current_stray = 1'b0;
     b_current_stray = 1'b0;
+    swap_read_open = 1'b0;
+    swap_write_open = 1'b0;
     mem_open_reads = 0;
     mem_open_writes = 0;
   endfunction
@@ -119,14 +127,18 @@ module otr_memory_model
     return 2'(random_below(4));
   endfunction
 
+  // With swapped pairs an in-order controller answers strictly in queue order.
   function automatic int pick_read();
     int candidates[$];
     foreach (reads[i]) begin
-      if (reads[i].ready_at <= now && (reads[i].started || int'(reads[i].id[5:0]) != mem_withheld_tag)) begin
+      if (reads[i].ready_at <= now && !reads[i].behind
+          && (reads[i].started || int'(reads[i].id[5:0]) != mem_withheld_tag)) begin
         if (reads[i].started || !mem_hold_reads || mem_read_release > 0)
           candidates.push_back(i);
         if (mem_in_order)
           break;
+      end else if (mem_in_order && mem_swap_pairs) begin
+        break;
       end
     end
     if (candidates.size() == 0)
@@ -139,11 +151,13 @@ module otr_memory_model
   function automatic int pick_response();
     int candidates[$];
     foreach (responses[i]) begin
-      if (responses[i].ready_at <= now && (!mem_hold_writes || mem_write_release > 0)
+      if (responses[i].ready_at <= now && !responses[i].behind && (!mem_hold_writes || mem_write_release > 0)
           && int'(responses[i].id[5:0]) != mem_withheld_tag) begin
         candidates.push_back(i);
         if (mem_in_order)
           break;
+      end else if (mem_in_order && mem_swap_pairs) begin
+        break;
       end
     end
     if (candidates.size() == 0)
@@ -233,7 +247,18 @@ module otr_memory_model
         read_job.ready_at = response_time();
         read_job.lock = m_axi_arlock;
         read_job.started = 1'b0;
-        reads.push_back(read_job);
+        read_job.behind = 1'b0;
+
+        // Swapped pair: the later read goes ahead of the earlier one unless that one has begun
+        if (mem_swap_pairs && swap_read_open && reads.size() > 0 && reads[$].id == swap_read_id
+            && !reads[$].started) begin
+          reads[$].behind = 1'b1;
+          reads.insert(reads.size() - 1, read_job);
+        end else begin
+          reads.push_back(read_job);
+        end
+        swap_read_open = mem_swap_pairs && !swap_read_open;
+        swap_read_id = read_job.id;
         mem_open_reads++;
       end
       if (m_axi_awvalid && m_axi_awready) begin
@@ -258,7 +283,15 @@ module otr_memory_model
         response.id = write_job.id;
         response.ready_at = response_time();
         response.lock = write_job.lock;
-        responses.push_back(response);
+        response.behind = 1'b0;
+        if (mem_swap_pairs && swap_write_open && responses.size() > 0 && responses[$].id == swap_write_id) begin
+          responses[$].behind = 1'b1;
+          responses.insert(responses.size() - 1, response);
+        end else begin
+          responses.push_back(response);
+        end
+        swap_write_open = mem_swap_pairs && !swap_write_open;
+        swap_write_id = response.id;
       end
       m_axi_arready <= chance(mem_ar_ready_percent);
       m_axi_awready <= chance(mem_aw_ready_percent);
@@ -271,6 +304,11 @@ module otr_memory_model
           if (reads[r_current].sent == reads[r_current].beats) begin
             reads.delete(r_current);
             mem_open_reads--;
+            // The earlier read of a swapped pair sits right behind its partner
+            if (r_current < reads.size() && reads[r_current].behind) begin
+              reads[r_current].behind = 1'b0;
+              reads[r_current].ready_at = now + longint'(mem_swap_gap);
+            end
           end else if (mem_spacing_max > 0) begin
             reads[r_current].ready_at = now + longint'(random_range(mem_spacing_min, mem_spacing_max));
           end
@@ -324,6 +362,10 @@ module otr_memory_model
           m_axi_bid <= responses[pick].id;
           m_axi_bresp <= response_code(responses[pick].lock);
           responses.delete(pick);
+          if (pick < responses.size() && responses[pick].behind) begin
+            responses[pick].behind = 1'b0;
+            responses[pick].ready_at = now + 1 + longint'(mem_swap_gap);
+          end
         end else begin
           m_axi_bvalid <= 1'b0;
         end

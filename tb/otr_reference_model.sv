@@ -758,7 +758,8 @@ module otr_reference_model
       else if (apb_psel && apb_penable && apb_active) begin
         if (apb_pready)
           apb_complete();
-        else if (apb_strict && apb_core_resets == core_reset_count && rst_n && pclk_cycle - apb_setup_pclk > 16)
+        // apb_setup_pclk is the edge that ends the setup cycle, so the edge that ends cycle 16 is 15 later
+        else if (apb_strict && apb_core_resets == core_reset_count && rst_n && pclk_cycle - apb_setup_pclk >= 15)
           fail($sformatf("APB transfer to %h not answered within 16 pclk cycles", apb_address));
       end
     end

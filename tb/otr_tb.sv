@@ -1744,6 +1744,43 @@ module otr_tb;
     wait_drain(4000);
   endtask
 
+  // The same stream with the controller answering the later of each two consecutive requests first and
+  // the earlier one a few cycles after. No rate is given for this pattern, so only R beats or B must flow.
+  task automatic swapped_id_rate(logic [10:0] id, bit write, string figure, string what);
+    longint start_cycle;
+    longint start_count;
+    longint count;
+    real    rate;
+    int     gaps;
+    gaps = 0;
+    // Two idle cycles before each earlier response match the bank's three-cycle wait for the later one,
+    // so every earlier response finds its chain empty and leaves on arrival.
+    mem_swap_pairs = 1'b1;
+    mem_swap_gap = 2;
+    fork
+      offer_one_id(id, write, write ? 8'd0 : 8'd1, 3600);
+      begin
+        wait_cycles(600);
+        start_cycle = cycle;
+        start_count = write ? count_b : count_r;
+        repeat (3000) begin
+          @(posedge clk);
+          if (write ? !(s_axi_awvalid && s_axi_wvalid && s_axi_bready) : !(s_axi_arvalid && s_axi_rready))
+            gaps++;
+        end
+        count = (write ? count_b : count_r) - start_count;
+        rate = real'(count) / real'(cycle - start_cycle);
+      end
+    join
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (gaps > 0)
+      fail($sformatf("bench: a valid or ready of ID %h was low in %0d cycles of the window", id, gaps));
+    if (count == 0)
+      fail($sformatf("ID %h alone with %s answered in swapped pairs: nothing at s_axi in 3000 cycles", id, what));
+    wait_drain(4000);
+    mem_swap_pairs = 1'b0;
+  endtask
+
   task automatic test_single_id();
     logic [10:0] id;
     power_on();
@@ -1755,6 +1792,8 @@ module otr_tb;
     one_id_rate(id, 1'b0, 8'd1, "single_id_read_beats_per_cycle", "two-beat reads");
     one_id_rate(id, 1'b0, 8'd15, "single_id_long_read_beats_per_cycle", "16-beat reads");
     one_id_rate(id, 1'b1, 8'd0, "single_id_b_per_cycle", "single-beat writes");
+    swapped_id_rate(id, 1'b0, "single_id_swapped_read_beats_per_cycle", "two-beat reads");
+    swapped_id_rate(id, 1'b1, "single_id_swapped_b_per_cycle", "single-beat writes");
     mem_in_order = 1'b0;
     end_checks();
   endtask

@@ -270,6 +270,8 @@ package otr_tb_pkg;
   int mem_error_percent = 50;           // SLVERR or DECERR per beat and per B
   bit mem_in_order = 1'b0;
   bit mem_newest_first = 1'b0;
+  bit mem_swap_pairs = 1'b0;            // pairs of consecutive reads, and of writes, answered later one first
+  int mem_swap_gap = 2;                 // idle cycles between the later one's last response and the earlier one's
   int mem_withheld_tag = -1;            // tag number held back in every bank, -1 for none
   bit mem_hold_reads = 1'b0;
   bit mem_hold_writes = 1'b0;
