@@ -601,8 +601,10 @@ Responses
   robin by tag number, one cycle ahead of their turn on the output. When a waiting
   response is picked for the output, the waiting response after it in its chain and
   the round robin's next pick compete for the following place, and such contests go
-  to each side in turn. The loser waits for the round robin. A response that may
-  leave on arrival takes turns with the waiting ones.
+  to each side in turn. A chain's next response that loses waits for the round
+  robin, and a round robin pick that loses keeps its place. A response that may
+  leave on arrival takes turns with the waiting ones, and one that loses its turn
+  waits for the round robin.
 * The response before a response is beat 0 of its tag for beat 1, and for beat 0 or
   a B the last response of the request before it in its slot. A response that
   arrives at the pins in cycle *r* has its earliest cycle at *r* + 3, or one cycle
@@ -625,6 +627,13 @@ Responses
   credits allow a response of a kind and a response of that kind waits whose
   earliest cycle by the rule above is *x* - 2 or before, a response of that kind is
   on the output.
+* A waiting response is passed over in at most 260 cycles in which the credits
+  allow a response of its kind, from its earliest cycle on. Ahead of it can leave
+  at most 128 waiting responses (the one picked before its earliest cycle, one
+  round robin pick of each of the other 63 tags, and the response after each of
+  these in its chain) and 130 arrivals (one before each of those and before
+  itself, and one in a cycle with no response picked), and in two cycles no
+  response leaves.
 
 Uncontended, a request at the pins in cycle *c* shows its tag in cycle *c* + 2 and
 a return that finds the response before it gone leaves 3 cycles after it is at the

@@ -141,6 +141,7 @@ module otr_bank_tb;
   int     beat_gap_max = 4;
   int     buffer_delay_min [2];
   int     buffer_delay_max [2];
+  bit     buffer_hold [2];                   // entries stay in the response buffer and return no credit
   bit     credit_junk_in_reset = 1'b0;
   bit     junk_while_not_ready = 1'b0;       // valid requests and returns while ready is 0, which the bank ignores
 
@@ -171,6 +172,7 @@ module otr_bank_tb;
       answer_hold[k] = 1'b0;
       buffer_delay_min[k] = 0;
       buffer_delay_max[k] = 2;
+      buffer_hold[k] = 1'b0;
       sweep_returns[k] = 0;
     end
     reset_top();
@@ -316,7 +318,7 @@ module otr_bank_tb;
   task automatic drive_buffer_credit(int kind, longint drive_cycle, logic rst_n_next);
     bit pulse;
     pulse = 1'b0;
-    if (buffer_leave[kind].size() > 0 && buffer_leave[kind][0] <= drive_cycle) begin
+    if (!buffer_hold[kind] && buffer_leave[kind].size() > 0 && buffer_leave[kind][0] <= drive_cycle) begin
       void'(buffer_leave[kind].pop_front());
       pulse = 1'b1;
     end else if (!rst_n_next && credit_junk_in_reset) begin
@@ -441,6 +443,8 @@ module otr_bank_tb;
     answer_hold[WRITE] = 1'b0;
     request_hold[READ] = 1'b0;
     request_hold[WRITE] = 1'b0;
+    buffer_hold[READ] = 1'b0;
+    buffer_hold[WRITE] = 1'b0;
     start = now;
     while (!drained() && now - start < limit)
       @(negedge clk);
@@ -898,6 +902,168 @@ module otr_bank_tb;
       wait_script_sent();
       drain();
     end
+
+    round_robin_lap();
+  endtask
+
+  // ROUND ROBIN LAP
+  // The given one-beat tags leave on arrival into the read buffer, which keeps them, so the bank
+  // has no read credit until buffer_hold is cleared.
+  task automatic fill_read_buffer(int tags [$]);
+    buffer_hold[READ] = 1'b1;
+    foreach (tags[i])
+      answer(READ, tags[i]);
+    wait_script_sent();
+    wait_cycles(6);
+    if (buffer_leave[READ].size() != BUFFER_ENTRIES)
+      fail($sformatf("bench: %0d entries held in the read buffer, expected %0d", buffer_leave[READ].size(),
+                     BUFFER_ENTRIES));
+  endtask
+
+  // A held two-beat tag is picked alone, and at its grant its beat 1 contests the round robin's
+  // pick of one of two held single tags. Contests go to each side in turn, so a round that the
+  // beat 1 wins is followed by one that the pick must win, and the next contest is the follower's.
+  task automatic prime_follow_turn();
+    int slots [$];
+    int fillers [$];
+    int first;
+    for (int round = 0; round < 2; round++) begin
+      hold_answers();
+      prompt_buffers();
+      distinct_slots(3 + BUFFER_ENTRIES, slots);
+      first = u_model.lowest_free(READ);
+      push_read(id_in_slot(slots[0], random_below(8)), 1'b1, 1'b1);
+      for (int i = 1; i < slots.size(); i++)
+        push_read(id_in_slot(slots[i], random_below(8)), 1'b0, 1'b1);
+      wait_open(slots.size(), 0);
+      fillers.delete();
+      for (int i = 3; i < slots.size(); i++)
+        fillers.push_back(first + i);
+      fill_read_buffer(fillers);
+
+      // the two-beat tag first, so that it is the pick
+      answer(READ, first);
+      answer(READ, first);
+      wait_script_sent();
+      wait_cycles(4);
+      answer(READ, first + 1);
+      answer(READ, first + 2);
+      wait_script_sent();
+      wait_cycles(4);
+      buffer_hold[READ] = 1'b0;
+      drain();
+      if (u_model.beat_left[READ][first][1] != u_model.beat_left[READ][first][0] + 1)
+        return;
+      if (round == 1)
+        fail("beat 1 of a picked two-beat tag won two contests in a row against the round robin's pick");
+    end
+  endtask
+
+  // Tag 63's read waits for a whole lap of the round robin while the other tags and a stream of
+  // arrivals go first. Four reads fill the read buffer, so nothing more leaves, and tags 0 to 63
+  // then open in order. Tags 0 to 62 are two-beat pieces in four chains of interleaved tags. With
+  // the first contest the follower's, each pick's beat 1 wins its contest and the next tag of its
+  // chain loses the following one, so that tag waits for its turn in tag order. Tag 0 is held alone
+  // first, so the lap starts after it. Once credits flow one a cycle, one-beat reads in free slots
+  // of their own are requested and answered as fast as tags come free. An arrival can only win
+  // every other contest with the held grants, and each loser waits for the round robin behind tag
+  // 63 with its tag, so the free tags limit the arrivals ahead of tag 63.
+  localparam int LAP_CHAINS = 4;
+  localparam longint LAP_LIMIT = 3000;
+
+  task automatic round_robin_lap();
+    int     slots [$];
+    int     fillers [$];
+    int     watched;
+    int     first_arrival_slot;
+    int     next_slot;
+    int     slot;
+    int     delay_min;
+    int     delay_max;
+    bit     final_piece;
+    longint frees;
+    longint start;
+    longint responses_before;
+    longint arrivals_before;
+    longint ahead;
+    longint arrivals_ahead;
+    prime_follow_turn();
+    hold_answers();
+    prompt_buffers();
+    for (int s = 0; s < SLOTS; s++)
+      slots.push_back(s);
+    slots = shuffled(slots);
+    watched = TAGS - 1;
+    if (u_model.open_count(READ) != 0)
+      fail("bench: read tags open before the round robin lap");
+
+    // the buffer fills, then tags 0 to 63 open in order
+    for (int t = 0; t < BUFFER_ENTRIES; t++) begin
+      push_read(id_in_slot(slots[LAP_CHAINS + 1 + t], random_below(8)), 1'b0, 1'b1);
+      fillers.push_back(t);
+    end
+    wait_open(BUFFER_ENTRIES, 0);
+    fill_read_buffer(fillers);
+    for (int t = 0; t < TAGS; t++) begin
+      if (t == watched)
+        push_read(id_in_slot(slots[LAP_CHAINS], random_below(8)), 1'b0, 1'b1);
+      else begin
+        final_piece = 1'(random32());
+        push_read(id_in_slot(slots[t % LAP_CHAINS], random_below(8)), 1'b1, final_piece);
+      end
+    end
+    wait_open(TAGS, 0);
+
+    // tag 0 becomes the pick, then every other beat is held
+    answer(READ, 0);
+    answer(READ, 0);
+    wait_script_sent();
+    wait_cycles(4);
+    for (int t = 1; t < TAGS; t++)
+      repeat (controller_beats[READ][t])
+        answer(READ, t);
+    wait_script_sent();
+    wait_cycles(4);
+    if (u_model.held_count(READ) != 2 * TAGS - 1)
+      fail($sformatf("bench: %0d read beats held before the lap, expected %0d", u_model.held_count(READ),
+                     2 * TAGS - 1));
+
+    // arrivals queued from the first cycle, credits one a cycle from the fourth
+    delay_min = answer_delay_min;
+    delay_max = answer_delay_max;
+    answer_delay_min = 0;
+    answer_delay_max = 0;
+    answer_hold[READ] = 1'b0;
+    frees = u_model.tag_frees[READ][watched];
+    u_model.passed_over_max = 0;
+    responses_before = u_model.responses_checked[READ];
+    arrivals_before = u_model.arrival_releases[READ];
+    first_arrival_slot = LAP_CHAINS + 1 + BUFFER_ENTRIES;
+    next_slot = first_arrival_slot;
+    start = now;
+    while (u_model.tag_frees[READ][watched] == frees && now - start < LAP_LIMIT) begin
+      ahead = u_model.responses_checked[READ] - responses_before;
+      arrivals_ahead = u_model.arrival_releases[READ] - arrivals_before;
+      if (request_queue[READ].size() < 2) begin
+        do begin
+          slot = slots[next_slot];
+          next_slot = (next_slot + 1 == SLOTS) ? first_arrival_slot : next_slot + 1;
+        end while (u_model.chain_head[READ][slot] >= 0);
+        push_read(id_in_slot(slot, random_below(8)), 1'b0, 1'b1);
+      end
+      if (now - start == 3)
+        buffer_hold[READ] = 1'b0;
+      @(negedge clk);
+    end
+    request_queue[READ].delete();
+    if (u_model.tag_frees[READ][watched] == frees)
+      fail($sformatf("bench: read tag %0d not freed within %0d cycles of the lap", watched, LAP_LIMIT));
+    $display("round robin lap: read tag %0d passed over %0d cycles with a credit, ahead of it %0d waiting, %0d arrivals",
+             watched, u_model.passed_over[READ][watched][0], ahead - arrivals_ahead, arrivals_ahead);
+    drain();
+    $display("FIGURE round_robin_wait_max_cycles %0d", u_model.passed_over_max);
+    answer_delay_min = delay_min;
+    answer_delay_max = delay_max;
   endtask
 
   // EVERY TAG NUMBER
@@ -1740,6 +1906,7 @@ module otr_bank_tb;
     $display("releases at the earliest cycle %0d, %0d; one cycle after it behind an arrival %0d, %0d",
              u_model.exact_releases[READ], u_model.exact_releases[WRITE], u_model.second_cycle_releases[READ],
              u_model.second_cycle_releases[WRITE]);
+    $display("waiting responses passed over at most %0d cycles with a credit", u_model.passed_over_run_max);
     $display("FIGURE cycles %0d", now);
     if (error_count == 0)
       $display("BENCH PASS");

@@ -91,12 +91,14 @@ module otr_bank_tb_model (
   int           request_latency_max = 0;
   int           release_latency_max = 0;
   int           passed_over_max = 0;
-  int           passed_over_bound = 128;   // two beats of each of the other 63 tags, plus the arrival that takes turns
+  int           passed_over_run_max = 0;
+  int           passed_over_bound = 260;   // 128 waiting, 130 arrivals, 2 empty cycles (the specification, section Bank ports)
   longint       tags_shown [2];
   longint       responses_checked [2];
   longint       strays_seen [2];
   longint       exact_releases [2];
   longint       second_cycle_releases [2];
+  longint       arrival_releases [2];      // left three cycles after coming back
   longint       last_activity = 0;
   longint       tag_use [2][TAGS];
   longint       tag_frees [2][TAGS];
@@ -109,6 +111,7 @@ module otr_bank_tb_model (
       strays_seen[k] = 0;
       exact_releases[k] = 0;
       second_cycle_releases[k] = 0;
+      arrival_releases[k] = 0;
       for (int t = 0; t < TAGS; t++) begin
         tag_use[k][t] = 0;
         tag_frees[k][t] = 0;
@@ -295,7 +298,11 @@ module otr_bank_tb_model (
                      "the response before it out in cycle", before_left[kind][tag][beat]));
     if (passed_over[kind][tag][beat] > passed_over_max)
       passed_over_max = passed_over[kind][tag][beat];
+    if (passed_over[kind][tag][beat] > passed_over_run_max)
+      passed_over_run_max = passed_over[kind][tag][beat];
     beat_left[kind][tag][beat] = now;
+    if (now == beat_arrival[kind][tag][beat] + 3)
+      arrival_releases[kind]++;
     released[kind][tag]++;
     if (released[kind][tag] < tag_beats[kind][tag]) begin
       before_left[kind][tag][beat + 1] = now;

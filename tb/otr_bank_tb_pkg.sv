@@ -50,7 +50,7 @@ package otr_bank_tb_pkg;
   endfunction
 
   // RANDOM NUMBERS
-  // A local generator keeps each seed's stimulus the same in every simulator and netlist.
+  // A local generator keeps each seed's stimulus the same in RTL and netlist runs.
   logic [31:0] random_state = 32'h6a09_e667;
 
   function automatic logic [31:0] random32();
