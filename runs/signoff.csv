@@ -10,6 +10,7 @@ otr_bank,bench_cycles,8955
 otr_bank,bench_read_beats_per_cycle,0.1251
 otr_bank,bench_release_latency_max_cycles,3
 otr_bank,bench_request_latency_max_cycles,2
+otr_bank,bench_round_robin_wait_max_cycles,182
 otr_bank,bench_workload_window_end_ns,7758.8
 otr_bank,bench_workload_window_start_ns,486.8
 otr_bank,bench_write_responses_per_cycle,0.125
@@ -35,6 +36,8 @@ otr_top,bench_single_id_b_per_cycle,1
 otr_top,bench_single_id_bank_min_per_cycle,1
 otr_top,bench_single_id_long_read_beats_per_cycle,1
 otr_top,bench_single_id_read_beats_per_cycle,1
+otr_top,bench_single_id_swapped_b_per_cycle,0.5
+otr_top,bench_single_id_swapped_read_beats_per_cycle,0.667
 otr_top,bench_write_beats_per_cycle,1
 otr_top,cell_area_um2,13941
 otr_top,core_area_um2,108308
