@@ -422,6 +422,16 @@ estimates). Hold is at the fast corner. Overflow is global-route overflow in tra
      - not recorded
      - 0; drop 1.80%
      - 13,941
+   * - both
+     - release 1.4 with the revised benches, clean ``make signoff`` with the record
+       (commit 1d3df17, same final DEFs as commit 678b285), ``release.rst``
+     - GDS, sign-off
+     - sign-off +38.5 (top), +36.7 (bank)
+     - 0
+     - sign-off +7.0 (top), +13.1 (bank); flat timing +5.3, 0 bank pins outside
+     - not recorded
+     - 0; drop 1.80%, 0.55%
+     - 13,941, 3,102
 
 Pictures
 --------

@@ -98,6 +98,36 @@ time, each with its own ``--out``::
 The record check passed at both (28 and 27 items). Both levels are signed off under the
 release bars.
 
+Revised benches
+~~~~~~~~~~~~~~~
+
+The commits from 14d4a86 to 1d3df17 change the benches and documents, not the RTL,
+constraints or layout scripts. The top bench holds the APB answer to 16 ``pclk`` cycles
+exactly (it had allowed 18) and streams one ID with each pair of requests answered later
+one first. The bank bench checks the specification's new bound on how often a waiting response is passed over
+(260 cycles, where the bench had 128 without the arrivals) and ends ``+test=full`` with a
+lap of the round robin. A clean clone of commit 1d3df17, built as above, ran
+``make signoff SIGNOFF_FLAGS=--record`` in 5,816 s with exit 0. Both final DEFs are the
+same as commit 678b285's, every figure of the record is unchanged, and the record gained
+three bench figures::
+
+    SIGNOFF PASS otr_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS otr_top: 30 passed; not applicable: frozen, antenna, faults, record
+    flat_timing: slack PASS, worst setup 0.0275 ns, worst hold 0.0053 ns
+    flat_timing: budget PASS, 0 bank pins outside their windows in func slow, func fast, shift slow, shift fast
+    otr_bank,bench_round_robin_wait_max_cycles,182
+    otr_top,bench_single_id_swapped_b_per_cycle,0.5
+    otr_top,bench_single_id_swapped_read_beats_per_cycle,0.667
+
+Coverage and mutant scores are those of the table above. With the record renewed from
+this run (commit 12ca8e1), both levels were taken through ``--release`` in the same clone,
+one at a time, each with its own ``--out``::
+
+    SIGNOFF PASS otr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS otr_top: 31 passed; not applicable: frozen, antenna, faults
+
+The record check passed at both (29 items each).
+
 Release 1.3
 -----------
 

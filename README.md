@@ -27,8 +27,10 @@ during a register read could reload the APB result registers on the `pclk` edge 
 them. Release 1.3 carried these mends but left flat timing's worst hold at +2.7 ps, under
 the 5 ps target. Release 1.4 is release 1.3 with the routed top's last hold repair changed,
 and flat timing reads +5.3 ps. The figures below come from commit 678b285, whose layouts a clean
-clone rebuilt, and from the runs named beside each. The commits after 678b285 add records
-and documents only.
+clone rebuilt, and from the runs named beside each. The commits after it change the
+benches and documents only. A clean clone of commit 1d3df17 rebuilt the same layouts and
+gave SIGNOFF PASS at both levels with the same figures, and again under `--release`
+(*Releases*, section Revised benches).
 
 **Release 1.4 is signed off at both levels, and every target below is met.** On a clean
 clone of commit 678b285 with an empty HOME and no `FLOW_HOME`,
@@ -75,6 +77,15 @@ What changed since release 1.2:
   `+test=spaced`, the sweep strays in `+test=core_reset`, the bank bench's held chains and
   chain turns in `+test=latency`, and the APB crossing bench (`make apb-crossing`), which
   sweeps the `pclk` phase at 5, 8 and 40 ns.
+
+Since the layout of commit 678b285 the benches check three things more closely. The top
+bench holds the APB answer to the interface's 16 `pclk` cycles (it had allowed 18) and
+streams one ID whose pairs come back later one first, so that each earlier response
+leaves on arrival and the later one waits three cycles (0.667 R beats and 0.500 B per
+cycle, as the specification's Release rules give). The bank bench holds a waiting
+response to the specification's new bound of 260 cycles passed over, where its own 128
+had left out the arrivals that take turns, and a directed lap of the round robin reaches
+182.
 
 The work is recorded in the run records *Release 1.3: chain hand-over, strays in the sweep
 and the APB result* and *Top: input hold in flat timing*, and in *Releases*, sections
@@ -155,7 +166,7 @@ routed netlist with its RTL, the top's clock schedule, and the project's own che
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (needs the `rumur` package) |
 | `make otr_bank`, `make otr_top` | synthesis and layout of one level |
 | `make early` | `signoff run --early` on each placed level |
-| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI; on a clean checkout of commit 678b285 it took 98 minutes: 6.5 of `make layout`, 5.5 for the bank's run, 58 for the top's and about 25 for the checks); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both levels to GDS, the whole sign-off run at the bank and then the top, the drop split of both levels and the project's checks (outside CI; on a clean checkout of commit 1d3df17 it took 97 minutes, of which about 7 for `make layout`, 6.5 for the bank's run, 57 for the top's and 27 for the checks); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing` | flat timing of both levels and the bank port budgets in every placement (outside CI, about 25 minutes) |
 | `make handoff` | for both levels GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF and the SDC of each mode, and the CPU bus pin order, in `build/handoff` |
 | `make clock-schedule` | the routed top's clock arrival by register group at SS and FF, held to its clock schedule (also in CI) |
