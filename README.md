@@ -157,8 +157,8 @@ and mutant checks at both levels, takes both levels through routing to GDS (the 
 since the top places its views), runs the early sign-off on each placed level, the
 floorplan rules, the routed-flow check against the pending list, the equivalence of each
 routed netlist with its RTL, the top's clock schedule, and the project's own checks
-(four-state run, scan shift, SLVT share, latency per bank). A clean run of `.ci/run` with an empty HOME took 25 minutes on this
-15-core machine at commit 28e894f. Other targets:
+(four-state run, scan shift, SLVT share, latency per bank). A clean run of `.ci/run` with an empty HOME took 30 minutes on this
+15-core machine at commit a71b58e. Other targets:
 
 | target | what it does |
 |---|---|
